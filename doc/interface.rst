@@ -1995,16 +1995,18 @@ The snapshot engine copies the four receive streams, or the four transmit inputs
    :widths: 8, 14, 6, 14, 6, 10, 6, 36
 
    0x0E00, SNAP_CTRL, 0, source, RW, 0, arm, "0 receive chain outputs, 1 transmit chain inputs (dsp)"
-   , , 1, timed, RW, 0, arm, "0 start at once, 1 start at SNAP_START_TIME (dsp)"
+   , , 2:1, trigger, RW, 0, arm, "0 start at once, 1 start at SNAP_START_TIME, 2 start on a write of SNAP_CMD.trigger. An arm with 3 is refused (dsp)"
    0x0E01, SNAP_START_TIME, 31:0, time, RW, 0, arm, "Start time in 15.36 Msps periods (dsp)"
-   0x0E02, SNAP_LENGTH, 21:0, periods, RW, 2796202, arm, "15.36 Msps periods to capture, 1 to 2,796,202 (dsp)"
-   0x0E03, SNAP_CMD, 0, arm, W1, , now, "Starts a capture. Refused while a capture is waiting or running (dsp)"
+   0x0E02, SNAP_LENGTH, 21:0, periods, RW, 2796202, arm, "15.36 Msps periods to capture, 1 to 2,796,202. An arm with any other value is refused (dsp)"
+   0x0E03, SNAP_CMD, 0, arm, W1, , now, "Arms a capture with the settings of SNAP_CTRL, SNAP_START_TIME and SNAP_LENGTH. Refused while a capture is waiting or running and while the SDRAM is not ready (dsp)"
    , , 1, stop, W1, , now, "Ends a waiting or running capture after the current period (dsp)"
-   0x0E04, SNAP_STATUS, 2:0, state, RO, 0, , "0 idle, 1 waiting for the start time, 2 capturing, 3 done (length reached, memory full or stopped), 4 aborted by an sdram reset (dsp)"
+   , , 2, trigger, W1, , now, "Starts a capture armed with trigger 2 at the next period. Ignored in every other state (dsp)"
+   0x0E04, SNAP_STATUS, 2:0, state, RO, 0, , "0 idle, 1 armed and waiting for its trigger, 2 capturing, 3 done (length reached or stopped), 4 aborted by an sdram reset, 5 ended by an overflow (dsp)"
    , , 8, refused, RO, 0, , "Last arm refused, because busy or because the start time was not ahead. Cleared by the next accepted arm (dsp)"
-   , , 9, overflow, RO, 0, , "The capture FIFO overflowed and the capture ended early (dsp)"
+   , , 9, overflow, RO, 0, , "The last capture ended early because the capture FIFO was full. Cleared by the next accepted arm (dsp)"
    0x0E05, SNAP_FIRST_TIME, 31:0, time, RO, 0, , "Time of the first captured period (dsp)"
    0x0E06, SNAP_CAPTURED, 21:0, periods, RO, 0, , "Periods captured so far (dsp)"
+   0x0E07, SNAP_OVERFLOWS, 15:0, count, RO, 0, , "Captures ended by an overflow of the capture FIFO, wrapping (dsp)"
    0x0E80, READ_OFFSET, 22:0, word, RW, 0, arm, "First word of the read-out (sdram)"
    0x0E81, READ_LENGTH, 23:0, words, RW, 0x800000, arm, "Words to read, 1 to 8,388,608. The address wraps at the end of the memory (sdram)"
    0x0E82, READ_CMD, 0, start, W1, , now, "Starts a read-out. Refused while a read-out runs (sdram)"

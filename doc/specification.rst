@@ -749,12 +749,15 @@ controller sustains about 98 % against the specification's 70 % and a load of
 52 % with capture and read-out together. The capture FIFO covers a refresh, a
 row change and a read-out burst at the full capture rate.
 
-A capture starts at once or when the grid's sample time reaches a programmed
-time, compared on the 15.36 Msps grid, and records the time of its first
-sample. It stops after its programmed length, when the memory is full or by
-register. A read-out starts by
-register at a given word offset and sends the memory over port 0 in snapshot
-frames.
+A capture is armed by register and starts on its trigger, which is the arm
+itself, the grid's sample time reaching a programmed time (compared on the
+15.36 Msps grid), or a second register write. It records the time of its
+first sample and stops after its programmed length or by register. The
+longest length, 2,796,202 periods, fills the memory but for its last two
+words, so a capture never wraps. A capture that finds the capture FIFO full
+ends at once with status overflow and is counted, and no later sample of it
+is written. A read-out starts by register at a given word offset and sends
+the memory over port 0 in snapshot frames.
 
 Capture and read-out can run at the same time. The read-out never passes the
 capture. It sends only words that are already written and waits when it has
@@ -762,6 +765,83 @@ caught up. Starting a capture while a read-out runs ends the read-out with
 status aborted, because the capture overwrites the memory from word 0. An
 sdram reset ends either with status aborted.
 
+
+SDRAM controller
+----------------
+
+The memory is a 256 Mbit SDR SDRAM organised as 8 M x 32 in four banks, run
+at 100 MHz (sdram) with CAS latency 2 and a burst length of one. Every column
+access is its own READ or WRITE command, so the controller can issue one data
+command per cycle and change the row, bank or direction at any command. The
+command figures are those of a 100 MHz part of this class and are assumed
+(A9, A12 and A13 in section "I/O timing budgets"). The controller counts them
+in whole sdram cycles, rounded up.
+
+.. list-table:: SDRAM command timing in sdram cycles
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - ns
+     - Cycles
+   * - CL
+     - READ to data
+     - 
+     - 2
+   * - tRCD
+     - ACTIVE to READ or WRITE, same bank
+     - 20
+     - 2
+   * - tRP
+     - PRECHARGE to ACTIVE or AUTO REFRESH
+     - 20
+     - 2
+   * - tRAS
+     - ACTIVE to PRECHARGE, same bank
+     - 45 to 100,000
+     - 5 to 10,000
+   * - tRC
+     - ACTIVE to ACTIVE, same bank
+     - 65
+     - 7
+   * - tWR
+     - last WRITE to PRECHARGE, same bank
+     - 15
+     - 2
+   * - tRRD
+     - ACTIVE to ACTIVE, other bank
+     - 15
+     - 2
+   * - tMRD
+     - LOAD MODE REGISTER to any command
+     - 
+     - 2
+   * - tRFC
+     - AUTO REFRESH to any command
+     - 70
+     - 7
+   * - Refresh interval
+     - 4,096 AUTO REFRESH commands in 64 ms, one every 15.625 µs at most
+     - 15,000
+     - 1,500
+   * - Power-up wait
+     - stable clock with CKE high and NOP before the first PRECHARGE
+     - 200,000
+     - 20,000
+
+After the sdram reset the controller drives CKE high with NOP for the
+power-up wait, then issues PRECHARGE ALL, eight AUTO REFRESH commands, each
+tRFC apart, and LOAD MODE REGISTER with A[12:0] = 0x020 (burst length 1,
+sequential, CAS latency 2, burst writes as programmed). It reports ready
+(``READ_STATUS.ready``) tMRD after that, about 201 µs after the release.
+
+Refresh closes every bank with PRECHARGE ALL, which also bounds the time a
+row stays open to one refresh interval, far below tRAS maximum. A WRITE that
+follows a READ waits at least four cycles after it, because the SDRAM holds
+the read data until tHZ after the clock edge two cycles after the READ, and
+the controller drives DQ from its output cells half a period ahead of the
+WRITE's clock edge. A READ can follow a WRITE in the next cycle. DQM stays
+low for every access except during the power-up sequence.
 
 Resources
 =========
@@ -1184,6 +1264,10 @@ were not found, so those figures are assumed below.
      - SDRAM refresh and start-up: refreshes per 64 ms, tRP, tRFC, wait and
        auto-refreshes before the mode register is loaded
      - 4,096, 20 ns, 70 ns, 200 µs and 8
+   * - A13
+     - SDRAM command timing: tRCD, tRAS minimum and maximum, tRC, tWR, tRRD,
+       tMRD, tHZ
+     - 20 ns, 45 ns and 100 µs, 65 ns, 15 ns, 15 ns, 2 cycles, 6.0 ns
 
 Inputs clocked through the primary network see the clock late by A1, less the
 data's pad-to-cell routing. With A2 and A6, the clock arrives at the I/O cell
