@@ -106,10 +106,12 @@ The far end of the dsp bridge feeds the dsp register decode, which serves 18
 slaves one access at a time: the dsp half of the time block, the two sample
 ports, the four receive chains, the four transmit chains, the four CFRs and
 the dsp halves of the two fronthaul ports and of the snapshot block. The
-slaves are spread over the whole device, so a register slice sits between the
-decode and each slave. It registers the request on its way out and the
-response on its way back, and no path has to reach a slave and return within
-one dsp cycle.
+bridge's far end and the slaves are spread over the whole device, so the
+register bus is a pipelined tree with no combinational path across the die.
+The request from the bridge passes two registers before the decode, the
+response one register on its way back, and two register slices sit in
+series between the decode and each slave. A slice registers the request on
+its way out and the response on its way back.
 
 .. list-table:: Register slice
    :header-rows: 1
@@ -127,15 +129,23 @@ one dsp cycle.
    * - decode drops its request before the answer (bridge time-out)
      - takes its request back and drops any response that arrives later
 
-A dsp register access therefore takes two dsp cycles more than the slave
-itself needs, 16 ns at grade 8 and 22 ns at grade 7, against the bridge's
-256-cycle time-out. The decode sends the access to every slice with the valid
-bit set for the addressed one only, and it returns the response through an
-AND-OR over that one-hot select rather than a multiplexer on the slave index.
 Every register decode registers the request before its address match and
-the match before acting on it. From the request at the decode to its
-response, an access to a slave that answers one cycle after its request
-takes 7 dsp cycles, of which the slices add 2.
+the match before acting on it. After it has answered, it waits for the
+master to drop the request before it takes the next one, because a master
+behind the pipeline sees the answer late and drops its request late. The
+decode sends the access to every slice with the valid bit set for the
+addressed one only, and it returns the response through an AND-OR over that
+one-hot select rather than a multiplexer on the slave index.
+
+From the request at the decode to its response, an access to a slave that
+answers one cycle after its request takes 7 dsp cycles. The pipeline and the
+slices add 7 more, so an access through rrh_dsp_regs takes 14 dsp cycles
+(114 ns at grade 8, 152 ns at grade 7) against the bridge's 256-cycle
+time-out. A request that the bridge drops at its time-out reaches the decode
+two cycles later, so a slave can still see and execute an abandoned access
+up to four dsp cycles after the drop. The datapath reset reaches the decode
+directly, and a slave of the datapath can see a request for up to two dsp
+cycles after the reset rises.
 
 Model check
 ~~~~~~~~~~~

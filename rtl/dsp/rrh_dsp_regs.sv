@@ -47,33 +47,73 @@ module rrh_dsp_regs
     return result;
   endfunction
 
-  reg_req_t [SLAVES-1:0] slave_req, sliced_req;
-  reg_rsp_t [SLAVES-1:0] slave_rsp, sliced_rsp;
+  localparam int unsigned REQUEST_STAGES = 2;
+
+  reg_req_t [SLAVES-1:0] slave_req, middle_req, sliced_req;
+  reg_rsp_t [SLAVES-1:0] slave_rsp, middle_rsp, sliced_rsp;
   logic     [SLAVES-1:0] slave_rst;
+  reg_req_t [REQUEST_STAGES:0] request_pipe;
+  reg_rsp_t              decode_rsp;
+
+  // Pipeline the request from the bridge and the response back to it
+  // The bridge's far end is placed beside its synchronizers, which can sit
+  // anywhere on the die, so the trip to the decode gets two registers.
+  assign request_pipe[0] = req;
+
+  // Drop an answer to a request that the master has dropped
+  // The decode sees a drop two cycles late and can answer in between, so
+  // an answer goes back only while valid has stayed up in every stage.
+  logic still_requested;
+
+  always_comb begin
+    still_requested = 1'b1;
+    for (int stage = 0; stage <= REQUEST_STAGES; stage++)
+      still_requested &= request_pipe[stage].valid;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request_pipe[REQUEST_STAGES:1] <= '0;
+      rsp                            <= '0;
+    end else begin
+      request_pipe[REQUEST_STAGES:1] <= request_pipe[REQUEST_STAGES-1:0];
+      rsp                            <= still_requested ? decode_rsp : '0;
+    end
+  end
 
   rrh_reg_decode #(
     .SLAVES (SLAVES),
     .MATCH  (map(1'b0)),
-    .MASK   (map(1'b1))
+    .MASK   (map(1'b1)),
+    .LAG    (REQUEST_STAGES + 1)
   ) u_decode (
     .clk       (clk),
     .rst       (rst),
-    .req       (req),
-    .rsp       (rsp),
+    .req       (request_pipe[REQUEST_STAGES]),
+    .rsp       (decode_rsp),
     .slave_req (slave_req),
     .slave_rsp (slave_rsp),
     .slave_rst (slave_rst)
   );
 
-  // Register each slave's request and response
-  // The slaves are spread over the whole device, so without a slice one
-  // cycle would have to cover the trip out to a slave and back.
+  // Register each slave's request and response twice
+  // The slaves are spread over the whole device, so each leg of the trip out
+  // to a slave and back covers about half the die.
   for (genvar s = 0; s < SLAVES; s++) begin : g_slice
-    rrh_reg_slice u_slice (
+    rrh_reg_slice u_near (
       .clk      (clk),
       .rst      (rst),
       .up_req   (slave_req[s]),
       .up_rsp   (slave_rsp[s]),
+      .down_req (middle_req[s]),
+      .down_rsp (middle_rsp[s])
+    );
+
+    rrh_reg_slice u_far (
+      .clk      (clk),
+      .rst      (rst),
+      .up_req   (middle_req[s]),
+      .up_rsp   (middle_rsp[s]),
       .down_req (sliced_req[s]),
       .down_rsp (sliced_rsp[s])
     );

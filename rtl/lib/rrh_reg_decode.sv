@@ -5,7 +5,8 @@ module rrh_reg_decode
 #(
   parameter int unsigned                     SLAVES = 2,
   parameter logic [SLAVES*REG_ADDR_W-1:0]    MATCH  = '0,   // slave 0 in the low bits
-  parameter logic [SLAVES*REG_ADDR_W-1:0]    MASK   = '0
+  parameter logic [SLAVES*REG_ADDR_W-1:0]    MASK   = '0,
+  parameter int unsigned                     LAG    = 0     // register stages from the master and back
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -17,12 +18,14 @@ module rrh_reg_decode
   input  logic [SLAVES-1:0]      slave_rst     // slave held in reset
 );
 
-  typedef enum logic [2:0] {IDLE, DECODE, SELECT, BUSY, RESPOND} state_e;
+  typedef enum logic [2:0] {IDLE, DECODE, SELECT, BUSY, RESPOND, DROP} state_e;
 
   localparam int unsigned INDEX_W = SLAVES > 1 ? $clog2(SLAVES) : 1;
+  localparam int unsigned LAG_W   = LAG > 1 ? $clog2(LAG) : 1;
 
   state_e                state;
   logic [INDEX_W-1:0]    index, selected;
+  logic [LAG_W-1:0]      lag_count;
   logic [SLAVES-1:0]     chosen;
   logic                  hit, found;
   logic                  incoming_write;
@@ -49,6 +52,7 @@ module rrh_reg_decode
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state    <= IDLE;
+      lag_count <= '0;
       index    <= '0;
       chosen   <= '0;
       found    <= 1'b0;
@@ -105,6 +109,19 @@ module rrh_reg_decode
             held  <= '0;
             state <= RESPOND;
           end
+        end
+
+        // Skip the answered request still coming through the pipeline
+        // A master behind LAG register stages sees the answer late and its
+        // next move arrives late, so what arrives before then is the old one.
+        RESPOND: begin
+          lag_count <= LAG_W'(LAG > 0 ? LAG - 1 : 0);
+          state     <= LAG > 0 ? DROP : IDLE;
+        end
+
+        DROP: begin
+          lag_count <= lag_count - 1'b1;
+          if (lag_count == '0) state <= IDLE;
         end
 
         default: state <= IDLE;

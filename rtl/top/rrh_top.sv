@@ -562,9 +562,21 @@ module rrh_top
   iq16_t [3:0] cfr_in_data, cfr_out_data;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
+    logic channel_rst;
+
+    // Copy the datapath reset for this channel
+    // The copy is asserted with dsp_rst and released one cycle after it, so
+    // the wide reset net of each channel starts beside the channel. Every
+    // channel is released in the same cycle.
+    (* keep *)
+    always_ff @(posedge dsp_clk or posedge dsp_rst) begin
+      if (dsp_rst) channel_rst <= 1'b1;
+      else         channel_rst <= 1'b0;
+    end
+
     rrh_rx_chain #(.FOLD(FOLD), .CHANNEL(c)) u_rx (
       .clk       (dsp_clk),
-      .rst       (dsp_rst),
+      .rst       (channel_rst),
       .grid      (channel_grid[c]),
       .reg_req   (rx_reg_req[c]),
       .reg_rsp   (rx_reg_rsp[c]),
@@ -579,7 +591,7 @@ module rrh_top
 
     rrh_tx_chain #(.FOLD(FOLD), .CHANNEL(c)) u_tx (
       .clk              (dsp_clk),
-      .rst              (dsp_rst),
+      .rst              (channel_rst),
       .grid             (channel_grid[c]),
       .reg_req          (tx_reg_req[c]),
       .reg_rsp          (tx_reg_rsp[c]),
@@ -596,7 +608,7 @@ module rrh_top
 
     rrh_cfr #(.FOLD(FOLD), .CHANNEL(c)) u_cfr (
       .clk       (dsp_clk),
-      .rst       (dsp_rst),
+      .rst       (channel_rst),
       .grid      (channel_grid[c]),
       .reg_req   (cfr_reg_req[c]),
       .reg_rsp   (cfr_reg_rsp[c]),

@@ -21,7 +21,9 @@ module tb_reg_slice;
   localparam int unsigned LIMIT     = 400;     // cycles before an access counts as hung
   localparam int unsigned SLOW      = 50;
   localparam int unsigned SHOWN     = 20;
-  localparam int unsigned SLICE_ADD = 2;       // extra cycles of the slice, section "dsp register decode"
+  localparam int unsigned SLICE_ADD = 7;       // cycles that the pipeline and slices add, section "dsp register decode"
+  localparam int unsigned DROP_REACH  = 4;     // cycles after a drop in which a slave can still see the request
+  localparam int unsigned RESET_REACH = 2;     // the same after the datapath reset rises
 
   // Clock and cycle count
   // The count moves with a non-blocking update, so clocked processes read the

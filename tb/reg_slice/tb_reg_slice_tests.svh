@@ -197,7 +197,7 @@ task automatic unmapped_test();
 endtask
 
 // Cycles from the master's request to the response, with and without the slices
-// The slice adds two cycles to what the slave needs, so the figure is held
+// The pipeline and slices add seven cycles to what the slave needs, so the figure is held
 // against the decode alone with the same slave. The documents give no
 // figure for the decode itself, and the figures are shown for the record.
 task automatic latency_test();
@@ -316,9 +316,9 @@ task automatic back_to_back_test();
 endtask
 
 // Master that drops its request before the answer
-// Assumption: the decode and the slice each take one cycle to take a
-// dropped request back, so the slave may still see it in the cycle after
-// the drop but never later.
+// The drop passes the two request registers, the decode and two slices, so
+// the slave may still see the request up to DROP_REACH cycles after the
+// drop but never later.
 task automatic abandon_sweep(input bit late, input bit same_slave, input int unsigned step);
   int unsigned  before_faults, abandoned, executed, late_seen;
   slave_stats_t was, mid;
@@ -347,13 +347,13 @@ task automatic abandon_sweep(input bit late, input bit same_slave, input int uns
       end
       abandoned++;
 
-      // Taken back by the cycle after the drop, executed at most once
-      idle(2);
+      // Taken back within DROP_REACH cycles of the drop, executed at most once
+      idle(DROP_REACH + 1);
       mid = stats[3];
       if (mid.rises - was.rises > 1 || mid.handshakes - was.handshakes > 1)
         fault($sformatf("dropped after %0d cycles: slave rx0 saw %0d requests and answered %0d", drop,
                         mid.rises - was.rises, mid.handshakes - was.handshakes));
-      if (mid.valid_cycles != was.valid_cycles && mid.last_valid > dropped_at + 1)
+      if (mid.valid_cycles != was.valid_cycles && mid.last_valid > dropped_at + DROP_REACH)
         fault($sformatf("dropped in cycle %0d: slave rx0 still saw the request in cycle %0d", dropped_at, mid.last_valid));
       if (mid.handshakes != was.handshakes) begin
         executed++;
@@ -380,7 +380,7 @@ task automatic abandon_sweep(input bit late, input bit same_slave, input int uns
     kind = late ? "late" : "normal";
     next = same_slave ? "the same slave" : "port_a";
     check(faults == before_faults && abandoned > SLOW / step,
-          $sformatf("%s slave, next access to %s: %0d requests dropped before their answer, %0d executed by the cycle after the drop, no response, nothing later, read-back correct",
+          $sformatf("%s slave, next access to %s: %0d requests dropped before their answer, %0d executed within the drop reach, no response, nothing later, read-back correct",
                     kind, next, abandoned, executed));
     if (late)
       check(late_seen > SLOW / 2, $sformatf("late answers given by the slave after the drop and dropped: %0d", late_seen));
@@ -452,7 +452,7 @@ task automatic datapath_reset_entry_test();
   before_faults = faults;
   counts   = '{0, 0, 0, 0};
   in_reset = 0;
-  for (int unsigned rise = 0; rise <= 14; rise++) begin
+  for (int unsigned rise = 0; rise <= 12 + SLICE_ADD; rise++) begin
     reg_req_t     access;
     slave_stats_t was;
     int unsigned  rise_at, response_at, limit;
@@ -474,9 +474,9 @@ task automatic datapath_reset_entry_test();
     response_at = presented_at + got_latency;
     idle(3);
     counts[got_status]++;
-    limit = presented_at + bad_latency > rise_at + 2 ? presented_at + bad_latency : rise_at + 2;
+    limit = presented_at + bad_latency > rise_at + RESET_REACH + 1 ? presented_at + bad_latency : rise_at + RESET_REACH + 1;
 
-    if (response_at < rise_at + 1) begin
+    if (response_at < rise_at + 2) begin
       verify(access, 1'b0);
     end else begin
       if (got_status != REG_NO_EFFECT && got_status != REG_UNKNOWN)
@@ -488,7 +488,7 @@ task automatic datapath_reset_entry_test();
         fault($sformatf("reset %0d cycles into the access: status 1 but the slave saw the request", rise));
       if (stats[7].handshakes - was.handshakes > 1)
         fault($sformatf("reset %0d cycles into the access: slave answered %0d times", rise, stats[7].handshakes - was.handshakes));
-      if (stats[7].valid_cycles != was.valid_cycles && stats[7].last_valid > rise_at + 1)
+      if (stats[7].valid_cycles != was.valid_cycles && stats[7].last_valid > rise_at + RESET_REACH)
         fault($sformatf("reset in cycle %0d: slave still saw the request in cycle %0d", rise_at, stats[7].last_valid));
       if (stats[7].reset_cycles - was.reset_cycles > in_reset) in_reset = stats[7].reset_cycles - was.reset_cycles;
       if (stats[7].handshakes != was.handshakes) begin
@@ -501,7 +501,7 @@ task automatic datapath_reset_entry_test();
     transfer(1'b0, 16'h0812, 32'd0, 2);
   end
   check(faults == before_faults && counts[REG_OK] > 0 && counts[REG_NO_EFFECT] > 0 && counts[REG_UNKNOWN] > 0,
-        $sformatf("datapath reset 0 to 14 cycles into a tx0 access: %0d ok, %0d status 1 with no slave request, %0d status 2, each at once and with data 0, request seen in reset for at most %0d cycles, read-back correct",
+        $sformatf("datapath reset 0 to %0d cycles into a tx0 access: %0d ok, %0d status 1 with no slave request, %0d status 2, each at once and with data 0, request seen in reset for at most %0d cycles, read-back correct", 12 + SLICE_ADD,
                   counts[REG_OK], counts[REG_NO_EFFECT], counts[REG_UNKNOWN], in_reset));
 
   // A sample port access is not disturbed
