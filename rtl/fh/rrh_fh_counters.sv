@@ -61,17 +61,14 @@ module rrh_fh_counters #(
       pending_clear     <= '1;
       fetch             <= 1'b0;
       store             <= 1'b0;
-      fetched           <= '0;
       scan              <= '0;
       ring              <= COUNT'(1);
       picked_clear      <= 1'b0;
       picked_increment  <= '0;
       read_done         <= 1'b0;
-      read_data         <= '0;
       read_pending      <= 1'b0;
       read_armed        <= 1'b0;
       read_wait         <= '0;
-      read_at           <= '0;
     end else begin
       for (int i = 0; i < COUNT; i++) begin
         if (clear[i] || taken[i]) pending_increment[i] <= 4'(increment[i]);
@@ -86,7 +83,6 @@ module rrh_fh_counters #(
         picked_clear     <= pending_clear[scan];
         picked_increment <= clear[scan] ? 4'd0 : pending_increment[scan];
       end
-      if (fetch) fetched <= picked_clear ? 32'd0 : stored;
       if (advance) begin
         scan <= scan == INDEX_W'(COUNT - 1) ? '0 : scan + 1'b1;
         ring <= {ring[COUNT-2:0], ring[COUNT-1]};
@@ -95,7 +91,6 @@ module rrh_fh_counters #(
       if (read) begin
         read_pending <= 1'b1;
         read_wait    <= ($clog2(VISIT+1))'(VISIT);
-        read_at      <= read_index;
       end else if (read_pending && read_wait != 0) begin
         read_wait <= read_wait - 1'b1;
       end
@@ -106,8 +101,14 @@ module rrh_fh_counters #(
         read_armed <= 1'b1;
       end
       read_done <= serve;
-      if (serve) read_data <= stored;
     end
+  end
+
+  // Hold the fetched count and the read data
+  always_ff @(posedge clk) begin
+    if (fetch) fetched   <= picked_clear ? 32'd0 : stored;
+    if (read)  read_at   <= read_index;
+    if (serve) read_data <= stored;
   end
 
   always_ff @(posedge clk) begin

@@ -55,34 +55,36 @@ module rrh_fh_deframer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      position    <= '0;
-      in_frame    <= 1'b0;
-      ethertype   <= '0;
-      version     <= '0;
-      kind        <= '0;
-      pair        <= '0;
-      length      <= '0;
-      first_stamp <= '0;
+      position <= '0;
+      in_frame <= 1'b0;
     end else begin
       if (frame_end) in_frame <= 1'b0;
       if (byte_valid) begin
         in_frame <= 1'b1;
         position <= at + 11'(at != '1);
-        case (at)
-          11'd12: ethertype[15:8]    <= byte_data;
-          11'd13: ethertype[7:0]     <= byte_data;
-          11'd14: version            <= byte_data;
-          11'd15: kind               <= byte_data;
-          11'd16: pair               <= byte_data;
-          11'd22: first_stamp[31:24] <= byte_data;
-          11'd23: first_stamp[23:16] <= byte_data;
-          11'd24: first_stamp[15:8]  <= byte_data;
-          11'd25: first_stamp[7:0]   <= byte_data;
-          11'd32: length[15:8]       <= byte_data;
-          11'd33: length[7:0]        <= byte_data;
-          default: ;
-        endcase
       end
+    end
+  end
+
+  // Pick out the header fields, without reset
+  // A frame too short to fill them is under 64 bytes and is counted as an FCS
+  // error, whatever the fields hold.
+  always_ff @(posedge clk) begin
+    if (byte_valid) begin
+      case (at)
+        11'd12: ethertype[15:8]    <= byte_data;
+        11'd13: ethertype[7:0]     <= byte_data;
+        11'd14: version            <= byte_data;
+        11'd15: kind               <= byte_data;
+        11'd16: pair               <= byte_data;
+        11'd22: first_stamp[31:24] <= byte_data;
+        11'd23: first_stamp[23:16] <= byte_data;
+        11'd24: first_stamp[15:8]  <= byte_data;
+        11'd25: first_stamp[7:0]   <= byte_data;
+        11'd32: length[15:8]       <= byte_data;
+        11'd33: length[7:0]        <= byte_data;
+        default: ;
+      endcase
     end
   end
 
@@ -97,19 +99,14 @@ module rrh_fh_deframer
   assign stage_byte = at - 11'd6;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      high_byte     <= '0;
-      stage_write   <= 1'b0;
-      stage_address <= '0;
-    end else begin
-      stage_write <= 1'b0;
-      if (byte_valid && at >= 11'd6) begin
-        if (!stage_byte[0]) high_byte <= byte_data;
-        else begin
-          stage_write   <= 1'b1;
-          stage_address <= stage_byte[10:1];
-        end
-      end
+    if (rst) stage_write <= 1'b0;
+    else     stage_write <= byte_valid && at >= 11'd6 && stage_byte[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_valid && at >= 11'd6) begin
+      if (!stage_byte[0]) high_byte     <= byte_data;
+      else                stage_address <= stage_byte[10:1];
     end
   end
 
@@ -140,14 +137,11 @@ module rrh_fh_deframer
   logic        view_held_valid;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      view_held       <= '0;
-      view_held_valid <= 1'b0;
-    end else begin
-      view_held       <= view;
-      view_held_valid <= view_valid;
-    end
+    if (rst) view_held_valid <= 1'b0;
+    else     view_held_valid <= view_valid;
   end
+
+  always_ff @(posedge clk) view_held <= view;
 
   // Check the frame once it has ended
   // The first matching rule of the receive check table decides. The checks
@@ -162,11 +156,8 @@ module rrh_fh_deframer
   assign length_mismatch = length_wide || 12'(position) < length_end;
   assign kind_ok         = kind == FT_DOWNLINK || (CONTROL && kind == FT_CTL_REQ);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      length_end  <= '0;
-      length_wide <= 1'b0;
-    end else if (byte_valid && at == 11'd34) begin
+  always_ff @(posedge clk) begin
+    if (byte_valid && at == 11'd34) begin
       length_end  <= 12'd42 + length[11:0];
       length_wide <= length[15:12] != 0;
     end
@@ -181,7 +172,6 @@ module rrh_fh_deframer
       malformed   <= 1'b0;
       is_downlink <= 1'b0;
       is_request  <= 1'b0;
-      lead        <= '0;
       early       <= 1'b0;
       late        <= 1'b0;
       open        <= 1'b0;
@@ -196,7 +186,6 @@ module rrh_fh_deframer
                        || position > 11'(FRAME_MAX_B) || (kind == FT_DOWNLINK && length != 16'(FH_IQ_PAYLOAD_B));
         is_downlink <= kind == FT_DOWNLINK;
         is_request  <= CONTROL && kind == FT_CTL_REQ;
-        lead        <= first_stamp - {view_held, 5'd0};
         open        <= view_held_valid && in_service;
         blind       <= read_reset;
       end
@@ -205,6 +194,10 @@ module rrh_fh_deframer
         early <= $signed(lead) > $signed(EARLY_LIMIT);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_end) lead <= first_stamp - {view_held, 5'd0};
   end
 
   // Decide and count
@@ -262,12 +255,7 @@ module rrh_fh_deframer
       copy_count   <= '0;
       copy_pipe    <= '0;
       copy_phase   <= '0;
-      copy_stamp   <= '0;
-      word_0       <= '0;
-      word_1       <= '0;
       write_enable <= 1'b0;
-      write_stamp  <= '0;
-      write_data   <= '0;
     end else begin
       write_enable <= 1'b0;
       copy_pipe    <= {copy_pipe[0], copy_read};
@@ -278,7 +266,6 @@ module rrh_fh_deframer
         copy_address <= 10'd16;
         copy_count   <= 10'd719;
         copy_phase   <= '0;
-        copy_stamp   <= first_stamp[ADDR_W+TAG_W-1:0];
       end else if (copy_read) begin
         copy_address <= copy_address + 1'b1;
         copy_count   <= copy_count - 1'b1;
@@ -287,19 +274,27 @@ module rrh_fh_deframer
 
       if (copy_pipe[1]) begin
         copy_phase <= copy_phase == 2'd2 ? 2'd0 : copy_phase + 1'b1;
-        case (copy_phase)
-          2'd0: word_0 <= stage_read[15:0];
-          2'd1: word_1 <= stage_read[15:0];
-          default: begin
-            write_enable <= 1'b1;
-            write_stamp  <= copy_stamp;
-            write_data   <= {iq12_t'({word_1[7:0], stage_read[15:0]}), iq12_t'({word_0, word_1[15:8]})};
-            copy_stamp   <= copy_stamp + 1'b1;
-          end
-        endcase
+        if (copy_phase == 2'd2) write_enable <= 1'b1;
       end
 
       if (copy_busy && !copy_read && copy_pipe == 2'b00) copy_busy <= 1'b0;
+    end
+  end
+
+  // Assemble each stamp from three staged words
+  always_ff @(posedge clk) begin
+    if (take_downlink) copy_stamp <= first_stamp[ADDR_W+TAG_W-1:0];
+
+    if (copy_pipe[1]) begin
+      case (copy_phase)
+        2'd0: word_0 <= stage_read[15:0];
+        2'd1: word_1 <= stage_read[15:0];
+        default: begin
+          write_stamp <= copy_stamp;
+          write_data  <= {iq12_t'({word_1[7:0], stage_read[15:0]}), iq12_t'({word_0, word_1[15:8]})};
+          copy_stamp  <= copy_stamp + 1'b1;
+        end
+      endcase
     end
   end
 
@@ -319,17 +314,18 @@ module rrh_fh_deframer
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        stream_end    <= '0;
         request_start <= 1'b0;
         request_valid <= 1'b0;
-        request_data  <= '0;
       end else begin
-        if (byte_valid && at == 11'd34)
-          stream_end <= 11'd38 + (length <= 16'(REQUEST_PAYLOAD_MAX_B) ? length[10:0] : 11'd0);
         request_start <= byte_valid && at == 11'd0;
         request_valid <= byte_valid && forward;
-        request_data  <= '{first: at == 11'd6, last: last_byte, data: byte_data};
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (byte_valid && at == 11'd34)
+        stream_end <= 11'd38 + (length <= 16'(REQUEST_PAYLOAD_MAX_B) ? length[10:0] : 11'd0);
+      request_data <= '{first: at == 11'd6, last: last_byte, data: byte_data};
     end
   end else begin : g_no_request
     assign stream_end    = '0;
@@ -373,7 +369,7 @@ module rrh_fh_deframer
 
   // Register block, offsets 0x80 to 0xBF
   assign counter_read = reg_req.valid && !reg_rsp.ready && !waiting
-                        && reg_req.addr[7:0] >= 8'h80 && reg_req.addr[7:0] <= 8'h87;
+                        && reg_req.addr[7:3] == 5'b10000;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -136,12 +136,9 @@ module rrh_fh_framer
       index          <= '0;
       even_strobe    <= 1'b0;
       boundary       <= 1'b0;
-      data_in        <= '0;
-      gain_in        <= '0;
       lost_in        <= 1'b0;
       slip_in        <= 1'b0;
       slip_repeat_in <= 1'b0;
-      slip_count_in  <= '0;
       locked_in      <= 1'b0;
       holdover_in    <= 1'b0;
       enable_in      <= 1'b0;
@@ -149,16 +146,19 @@ module rrh_fh_framer
       if (grid.strobe && grid.even) index <= index_now;
       even_strobe    <= grid.strobe && grid.even;
       boundary       <= boundary_now;
-      data_in        <= uplink_data;
-      gain_in        <= uplink_gain;
       lost_in        <= lost_mark;
       slip_in        <= uplink_slip;
       slip_repeat_in <= uplink_slip_repeat;
-      slip_count_in  <= uplink_slip_count;
       locked_in      <= time_locked;
       holdover_in    <= time_holdover;
       enable_in      <= enable;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    data_in       <= uplink_data;
+    gain_in       <= uplink_gain;
+    slip_count_in <= uplink_slip_count;
   end
 
   // Stamp of each even sample, two steps after its strobe
@@ -166,15 +166,13 @@ module rrh_fh_framer
   logic [1:0]  boundary_late;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      stamp_step    <= '0;
-      stamp         <= '0;
-      boundary_late <= '0;
-    end else begin
-      boundary_late <= {boundary_late[0], boundary_now};
-      stamp_step    <= grid.now[32:1] - 32'(HALF_PIPELINE);
-      stamp         <= stamp_step - 32'(time_offset);
-    end
+    if (rst) boundary_late <= '0;
+    else     boundary_late <= {boundary_late[0], boundary_now};
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_step <= grid.now[32:1] - 32'(HALF_PIPELINE);
+    stamp      <= stamp_step - 32'(time_offset);
   end
 
   // Build frames
@@ -196,10 +194,8 @@ module rrh_fh_framer
       samples             <= '0;
       number_next         <= '0;
       word_phase          <= '0;
-      pair                <= '0;
       pair_first          <= 1'b0;
       pair_last           <= 1'b0;
-      frame               <= '0;
       frame_done          <= 1'b0;
       frame_invalid       <= 1'b0;
       frame_dropped       <= 1'b0;
@@ -227,40 +223,49 @@ module rrh_fh_framer
         building <= enable_in;
         frame_ok <= payload_ready && header_ready;
         samples  <= '0;
-        if (enable_in) begin
-          number_next      <= number_next + 1'b1;
-          frame.number     <= number_next;
-          frame.gain0      <= gain_in[0];
-          frame.gain1      <= gain_in[1];
-          frame.slip_count <= slip_count_in;
-          frame.flags      <= {2'b00, holdover_in, locked_in,
-                               slip_in ? slip_repeat_in : slip_pending && slip_pending_repeat,
-                               slip_pending || slip_in, 2'b11};
-        end
+        if (enable_in) number_next <= number_next + 1'b1;
         slip_pending        <= 1'b0;
         slip_pending_repeat <= 1'b0;
       end
 
-      if (boundary_late[1] && building) frame.stamp <= stamp;
-
-      // Take both channels of each even sample, clear the valid flags on a lost one
-      // The samples taken before the mark are already in the FIFO, so eth_tx
-      // blanks the whole payload of a frame sent with its valid flags clear.
-      // The chain's output valid is not used, because it follows the newest
-      // input of the filters and drops up to a filter delay before the stamps
-      // of a loss.
+      // Take each even sample of the frame
       if (even_strobe && (boundary ? enable_in : building)) begin
-        if (lost_in) frame.flags[1:0] <= 2'b00;
         if (boundary || samples != 8'd240) begin
           samples    <= (boundary ? 8'd0 : samples) + 1'b1;
           word_phase <= 2'd1;
           pair_first <= boundary;
           pair_last  <= !boundary && samples == 8'd239;
-          pair       <= {data_in[0], data_in[1]};
         end
       end else if (word_phase != 0) begin
         word_phase <= word_phase == 2'd3 ? 2'd0 : word_phase + 1'b1;
       end
+    end
+  end
+
+  // Fill the header and the sample pair, qualified by building
+  always_ff @(posedge clk) begin
+    if (boundary && enable_in)
+      frame <= '{send:       1'b0,
+                 flags:      {2'b00, holdover_in, locked_in,
+                              slip_in ? slip_repeat_in : slip_pending && slip_pending_repeat,
+                              slip_pending || slip_in, 2'b11},
+                 number:     number_next,
+                 stamp:      frame.stamp,
+                 gain0:      gain_in[0],
+                 gain1:      gain_in[1],
+                 slip_count: slip_count_in};
+
+    if (boundary_late[1] && building) frame.stamp <= stamp;
+
+    // Clear the valid flags on a lost sample
+    // The samples taken before the mark are already in the FIFO, so eth_tx
+    // blanks the whole payload of a frame sent with its valid flags clear.
+    // The mark is the port's lost status at the slots of the sample's centre
+    // taps, not the chain's own mark, which follows the newest filter inputs
+    // and runs 55 port slots ahead of the stamps.
+    if (even_strobe && (boundary ? enable_in : building)) begin
+      if (lost_in) frame.flags[1:0] <= 2'b00;
+      if (boundary || samples != 8'd240) pair <= {data_in[0], data_in[1]};
     end
   end
 
@@ -296,7 +301,8 @@ module rrh_fh_framer
   );
 
   // Register block, offsets 0x00 to 0x7F
-  assign counter_read = reg_req.valid && !reg_rsp.ready && !waiting && reg_req.addr[7:0] <= 8'h04;
+  assign counter_read = reg_req.valid && !reg_rsp.ready && !waiting
+                        && reg_req.addr[7:3] == 5'd0 && reg_req.addr[2:0] <= 3'd4;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

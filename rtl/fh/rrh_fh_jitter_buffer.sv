@@ -39,22 +39,30 @@ module rrh_fh_jitter_buffer
     return (BANK_W + 1)'({channel, address} >> 10);
   endfunction
 
-  // Register the write port
-  logic               write_go;
-  logic [STAMP_W-1:0] write_at;
-  logic [1:0][35:0]   write_word;
+  // Register the write port, with the enable and address copied per pair
+  // Each pair takes its enable and address straight from registers of its
+  // own, because the block RAM of a port spans three rows of the device and a
+  // decoded enable shared by all pairs was too slow. keep stops synthesis from
+  // merging the copies of pairs p and p + PAIRS / 2, which hold the same value.
+  logic [PAIRS-1:0]      write_here;
+  logic [PAIRS-1:0][9:0] write_address;
+  logic [1:0][35:0]      write_word;
 
-  always_ff @(posedge write_clk or posedge write_rst) begin
-    if (write_rst) begin
-      write_go   <= 1'b0;
-      write_at   <= '0;
-      write_word <= '0;
-    end else begin
-      write_go   <= write_enable;
-      write_at   <= write_stamp;
-      write_word <= {12'(write_stamp[STAMP_W-1:ADDR_W]), write_data[1],
-                     12'(write_stamp[STAMP_W-1:ADDR_W]), write_data[0]};
+  for (genvar p = 0; p < PAIRS; p++) begin : g_write
+    (* keep *)
+    always_ff @(posedge write_clk or posedge write_rst) begin
+      if (write_rst) write_here[p] <= 1'b0;
+      else           write_here[p] <= write_enable
+                                      && pair_of(p >= PAIRS / 2, write_stamp[ADDR_W-1:0]) == (BANK_W + 1)'(p);
     end
+
+    (* keep *)
+    always_ff @(posedge write_clk) write_address[p] <= write_stamp[9:0];
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_word <= {12'(write_stamp[STAMP_W-1:ADDR_W]), write_data[1],
+                   12'(write_stamp[STAMP_W-1:ADDR_W]), write_data[0]};
   end
 
   // Work out the read stamp ahead of each even sample
@@ -68,17 +76,18 @@ module rrh_fh_jitter_buffer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sum_stage  <= '0;
-      next_stamp <= '0;
       forming    <= '0;
       next_ready <= 1'b0;
     end else begin
       forming <= {forming[0], grid.strobe && !grid.even};
-      if (grid.strobe && !grid.even) sum_stage <= grid.now[32:1] + 32'd1 + HALF_PIPELINE;
-      if (forming[0]) next_stamp <= sum_stage - 32'(present_delay);
       if (forming[1])                     next_ready <= 1'b1;
       else if (grid.strobe && grid.even)  next_ready <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid.strobe && !grid.even) sum_stage <= grid.now[32:1] + 32'd1 + HALF_PIPELINE;
+    if (forming[0]) next_stamp <= sum_stage - 32'(present_delay);
   end
 
   // Read and clear both channels at the even strobe
@@ -92,17 +101,14 @@ module rrh_fh_jitter_buffer
   assign read_now = grid.strobe && grid.even && next_ready;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      read_pipe <= '0;
-      stamp_1   <= '0;
-      stamp_2   <= '0;
-      tag_3     <= '0;
-    end else begin
-      read_pipe <= {read_pipe[0], read_now};
-      stamp_1   <= next_stamp[STAMP_W-1:0];
-      stamp_2   <= stamp_1;
-      tag_3     <= 12'(stamp_2[STAMP_W-1:ADDR_W]);
-    end
+    if (rst) read_pipe <= '0;
+    else     read_pipe <= {read_pipe[0], read_now};
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_1 <= next_stamp[STAMP_W-1:0];
+    stamp_2 <= stamp_1;
+    tag_3   <= 12'(stamp_2[STAMP_W-1:ADDR_W]);
   end
 
   assign read_stamp = next_stamp;
@@ -112,11 +118,10 @@ module rrh_fh_jitter_buffer
   logic [PAIRS-1:0][35:0] unused_write_side;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    logic channel_of_pair, write_here, read_here;
+    logic channel_of_pair, read_here;
     logic [35:0] write_value, clear_value;
 
     assign channel_of_pair = p >= PAIRS / 2;
-    assign write_here  = write_go && pair_of(channel_of_pair, write_at[ADDR_W-1:0]) == (BANK_W + 1)'(p);
     assign read_here   = read_now && pair_of(channel_of_pair, read_stamp[ADDR_W-1:0]) == (BANK_W + 1)'(p);
     assign write_value = write_word[channel_of_pair];
     assign clear_value = {12'(read_stamp[STAMP_W-1:ADDR_W]), 24'd0};
@@ -124,9 +129,9 @@ module rrh_fh_jitter_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
       rrh_dual_ram #(.READ_BEFORE_WRITE_B(1'b1)) u_ram (
         .a_clk        (write_clk),
-        .a_enable     (write_here),
-        .a_write      (write_here),
-        .a_address    (write_at[9:0]),
+        .a_enable     (write_here[p]),
+        .a_write      (write_here[p]),
+        .a_address    (write_address[p]),
         .a_write_data (write_value[h*18 +: 18]),
         .a_read_data  (unused_write_side[p][h*18 +: 18]),
         .b_clk        (clk),
@@ -147,14 +152,13 @@ module rrh_fh_jitter_buffer
   assign pair_sel[1] = pair_of(1'b1, stamp_2[ADDR_W-1:0]);
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      picked       <= '0;
-      picked_valid <= 1'b0;
-    end else begin
-      picked_valid <= read_pipe[1];
-      picked[0]    <= ram_out[pair_sel[0]];
-      picked[1]    <= ram_out[pair_sel[1]];
-    end
+    if (rst) picked_valid <= 1'b0;
+    else     picked_valid <= read_pipe[1];
+  end
+
+  always_ff @(posedge clk) begin
+    picked[0] <= ram_out[pair_sel[0]];
+    picked[1] <= ram_out[pair_sel[1]];
   end
 
   // Flush one lap after reset, then play or count an underrun
@@ -189,37 +193,37 @@ module rrh_fh_jitter_buffer
     if (rst) begin
       started         <= 1'b0;
       flushing        <= 1'b1;
-      flush_end       <= '0;
       checked         <= 1'b0;
       flush_held      <= 1'b0;
       hit             <= '0;
-      held            <= '0;
       result_valid    <= '0;
-      result_data     <= '0;
       result_underrun <= '0;
     end else begin
-      if (read_now && !started) begin
-        started   <= 1'b1;
-        flush_end <= read_stamp[FLUSH_W-1:0] + FLUSH_W'(1 << ADDR_W);
-      end
+      if (read_now && !started) started <= 1'b1;
 
       checked <= picked_valid;
       if (picked_valid) begin
         flushing   <= still_flushing;
         flush_held <= still_flushing;
-        for (int c = 0; c < 2; c++) begin
-          hit[c]  <= picked[c][35:24] == expected_tag;
-          held[c] <= picked[c][23:0];
-        end
+        for (int c = 0; c < 2; c++) hit[c] <= picked[c][35:24] == expected_tag;
       end
 
       if (checked) begin
         for (int c = 0; c < 2; c++) begin
           result_valid[c]    <= 1'b1;
-          result_data[c]     <= flush_held || !hit[c] ? iq12_t'(0) : held[c];
           result_underrun[c] <= !flush_held && !hit[c];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now && !started) flush_end <= read_stamp[FLUSH_W-1:0] + FLUSH_W'(1 << ADDR_W);
+    if (picked_valid) begin
+      for (int c = 0; c < 2; c++) held[c] <= picked[c][23:0];
+    end
+    if (checked) begin
+      for (int c = 0; c < 2; c++) result_data[c] <= flush_held || !hit[c] ? iq12_t'(0) : held[c];
     end
   end
 
@@ -239,19 +243,24 @@ module rrh_fh_jitter_buffer
   logic [31:0] position;
   logic [3:0]  settle;
   logic [26:0] position_count;
-  logic        position_valid, jump;
+  logic        position_valid, moved, jump;
 
-  assign jump = read_now && (!started || read_stamp != position);
+  // Compare the next read stamp with the position one cycle ahead
+  // The stamp is formed at least a cycle before its even strobe at every
+  // fold, so the 32-bit compare is registered before it reaches the flags.
+  always_ff @(posedge clk) begin
+    moved <= next_stamp != position;
+    if (read_now) position <= read_stamp + 1'b1;
+  end
+
+  assign jump = read_now && (!started || moved);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      position       <= '0;
       settle         <= 4'(SETTLE);
       position_count <= '0;
       position_valid <= 1'b0;
     end else begin
-      if (read_now) position <= read_stamp + 1'b1;
-
       if (jump)                            settle <= 4'(SETTLE);
       else if (grid.strobe && settle != 0) settle <= settle - 1'b1;
 
@@ -272,6 +281,6 @@ module rrh_fh_jitter_buffer
   rrh_sync u_view_valid (.clk(write_clk), .rst(write_rst), .d(position_valid), .q(view_valid));
 
   logic unused;
-  assign unused = ^{unused_write_side, write_at[STAMP_W-1:ADDR_W], grid.phase, grid.frame, grid.load, grid.now[47:33], grid.now[0]};
+  assign unused = ^{unused_write_side, grid.phase, grid.frame, grid.load, grid.now[47:33], grid.now[0]};
 
 endmodule

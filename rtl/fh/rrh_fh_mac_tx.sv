@@ -94,21 +94,18 @@ module rrh_fh_mac_tx
   logic        length_long;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      length_head    <= '0;
-      length_long    <= 1'b0;
-      response_limit <= '0;
-      snapshot_limit <= '0;
-    end else begin
-      length_head    <= length_bytes;
-      length_long    <= length_bytes > 11'(RESPONSE_MAX_B);
-      response_limit <= length_head < 11'(FRAME_MIN_B + 4 - (MAC_HEADER_B - 6 + 4))
-                        ? LIMIT_BASE - 12'(FRAME_MIN_B + 4)
-                        : LIMIT_BASE - 12'(MAC_HEADER_B - 6 + 4) - 12'(length_head);
-      snapshot_limit <= snapshot_words < 7'd6
-                        ? LIMIT_BASE - 12'(FRAME_MIN_B + 4)
-                        : LIMIT_BASE - 12'd42 - {3'd0, snapshot_words, 2'b00};
-    end
+    if (rst) length_long <= 1'b0;
+    else     length_long <= length_bytes > 11'(RESPONSE_MAX_B);
+  end
+
+  always_ff @(posedge clk) begin
+    length_head    <= length_bytes;
+    response_limit <= length_head < 11'(FRAME_MIN_B + 4 - (MAC_HEADER_B - 6 + 4))
+                      ? LIMIT_BASE - 12'(FRAME_MIN_B + 4)
+                      : LIMIT_BASE - 12'(MAC_HEADER_B - 6 + 4) - 12'(length_head);
+    snapshot_limit <= snapshot_words < 7'd6
+                      ? LIMIT_BASE - 12'(FRAME_MIN_B + 4)
+                      : LIMIT_BASE - 12'd42 - {3'd0, snapshot_words, 2'b00};
   end
 
   // Register what the idle state decides on, one cycle ahead
@@ -236,7 +233,6 @@ module rrh_fh_mac_tx
       first_word      <= 1'b0;
       last_word       <= 1'b0;
       words_left      <= '0;
-      shift           <= '0;
       low_byte        <= '0;
       blank           <= 1'b0;
       snapshot_number <= '0;
@@ -272,18 +268,6 @@ module rrh_fh_mac_tx
         IDLE: begin
           count  <= '0;
           invert <= 1'b0;
-
-          // Keep the headers of the next candidate frame loaded, so that the
-          // start itself does not reach the 304 header flip-flops
-          if (header_seen)
-            shift <= {peer, source, ETHERTYPE, FH_VERSION, FT_UPLINK, 8'(PORT), header.flags,
-                      header.number, header.stamp, header.gain0, header.gain1, header.slip_count,
-                      16'(FH_IQ_PAYLOAD_B), 32'd0};
-          else if (length_seen)
-            shift <= {48'd0, source, ETHERTYPE, 192'd0};
-          else
-            shift <= {peer, source, ETHERTYPE, FH_VERSION, FT_SNAPSHOT, 16'd0, snapshot_number,
-                      snapshot_time, 48'd0, 7'd0, snapshot_words, 2'b00, snapshot_offset};
 
           if (header_seen) begin
             since    <= '0;
@@ -342,7 +326,6 @@ module rrh_fh_mac_tx
             s1_en       <= 1'b1;
             s1_crc      <= 1'b1;
             s1_byte     <= stream_byte ? response_byte.data : shift[303:296];
-            shift       <= shift << 8;
             frame_bytes <= frame_bytes + 1'b1;
             count       <= count + 1'b1;
             // The response supplies the destination and the fronthaul header
@@ -429,7 +412,29 @@ module rrh_fh_mac_tx
     end
   end
 
+  // Load and shift the header bytes
+  // Keep the headers of the next candidate frame loaded, so that the start
+  // itself does not reach the 304 header flip-flops. The enable leaves out
+  // the response FIFO's valid, which would otherwise fan out to all of them.
+  // A frame cut in HEADERS shifts on to no effect and is reloaded in IDLE.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      if (header_seen)
+        shift <= {peer, source, ETHERTYPE, FH_VERSION, FT_UPLINK, 8'(PORT), header.flags,
+                  header.number, header.stamp, header.gain0, header.gain1, header.slip_count,
+                  16'(FH_IQ_PAYLOAD_B), 32'd0};
+      else if (length_seen)
+        shift <= {48'd0, source, ETHERTYPE, 192'd0};
+      else
+        shift <= {peer, source, ETHERTYPE, FH_VERSION, FT_SNAPSHOT, 16'd0, snapshot_number,
+                  snapshot_time, 48'd0, 7'd0, snapshot_words, 2'b00, snapshot_offset};
+    end else if (state == HEADERS) begin
+      shift <= shift << 8;
+    end
+  end
+
   // FCS and output registers
+  // The CRC is preset by every preamble.
   logic [31:0] crc, crc_next, fcs;
   logic [7:0]  out_byte;
   logic        out_en;
@@ -438,14 +443,16 @@ module rrh_fh_mac_tx
 
   assign fcs = s1_invert ? crc : ~crc;
 
+  always_ff @(posedge clk) begin
+    if (s1_init)     crc <= '1;
+    else if (s1_crc) crc <= crc_next;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      crc      <= '1;
       out_byte <= '0;
       out_en   <= 1'b0;
     end else begin
-      if (s1_init)     crc <= '1;
-      else if (s1_crc) crc <= crc_next;
       out_en   <= s1_en;
       out_byte <= s1_fcs ? fcs[8*s1_fcs_index +: 8] : s1_byte;
     end
@@ -477,7 +484,7 @@ module rrh_fh_mac_tx
   localparam logic [31:0] SOURCE_LOW = 32'h52480000 + 32'(PORT);
 
   assign counter_read = reg_req.valid && !reg_rsp.ready && !waiting
-                        && reg_req.addr[7:0] >= 8'hC4 && reg_req.addr[7:0] <= 8'hC7;
+                        && reg_req.addr[7:2] == 6'b110001;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

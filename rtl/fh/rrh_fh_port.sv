@@ -105,6 +105,19 @@ module rrh_fh_port
     $error("rrh_fh_port needs a jitter buffer tag of 1 to 12 bits");
   end
 
+  // Give the port's eth_tx logic a reset of its own
+  // eth_tx_rst comes from one register for both ports, which sit on opposite
+  // sides of the die, and its fanout limited eth_tx. The copy asserts with
+  // eth_tx_rst and releases one cycle later. keep stops synthesis from
+  // sharing one copy between the ports.
+  logic tx_rst;
+
+  (* keep *)
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_rst) begin
+    if (eth_tx_rst) tx_rst <= 1'b1;
+    else            tx_rst <= 1'b0;
+  end
+
   // Uplink framer
   logic           payload_write_valid, payload_write_ready, header_write_valid, header_write_ready;
   payload_word_t  payload_write;
@@ -140,8 +153,10 @@ module rrh_fh_port
   // The FIFOs are reset only once the MAC has read the last payload word of
   // its frame and no header waits, so a frame on the wire keeps its own FCS.
   // A flush still owed when dsp leaves reset is done all the same, because
-  // the FIFO holds the words of the frame that the reset cut.
-  logic dsp_running, dsp_running_tx, dsp_in_reset, flush_owed, uplink_flush, uplink_quiet;
+  // the FIFO holds the words of the frame that the reset cut. The FIFO resets
+  // take a copy of the flush of their own, so that no net is both flopped
+  // data and an asynchronous reset.
+  logic dsp_running, dsp_running_tx, dsp_in_reset, flush_owed, flushing, uplink_flush, uplink_quiet;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) dsp_running <= 1'b0;
@@ -150,21 +165,23 @@ module rrh_fh_port
 
   rrh_sync #(.RESET_VALUE(1'b1)) u_dsp_running_tx (
     .clk (eth_tx_clk),
-    .rst (eth_tx_rst),
+    .rst (tx_rst),
     .d   (dsp_running),
     .q   (dsp_running_tx)
   );
 
   assign dsp_in_reset = !dsp_running_tx;
 
-  always_ff @(posedge eth_tx_clk or posedge eth_tx_rst) begin
-    if (eth_tx_rst) begin
+  always_ff @(posedge eth_tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
       flush_owed   <= 1'b0;
+      flushing     <= 1'b0;
       uplink_flush <= 1'b0;
     end else begin
-      if (dsp_in_reset)      flush_owed <= 1'b1;
-      else if (uplink_flush) flush_owed <= 1'b0;
-      uplink_flush <= (dsp_in_reset || flush_owed) && (uplink_flush || uplink_quiet);
+      if (dsp_in_reset)  flush_owed <= 1'b1;
+      else if (flushing) flush_owed <= 1'b0;
+      flushing     <= (dsp_in_reset || flush_owed) && (flushing || uplink_quiet);
+      uplink_flush <= (dsp_in_reset || flush_owed) && (flushing || uplink_quiet);
     end
   end
 
@@ -183,7 +200,7 @@ module rrh_fh_port
     .write_ready (payload_write_ready),
     .write_level (unused_payload_levels[0]),
     .read_clk    (eth_tx_clk),
-    .read_rst    (eth_tx_rst),
+    .read_rst    (tx_rst),
     .read_valid  (payload_valid),
     .read_data   (payload_word),
     .read_ready  (payload_pop),
@@ -198,7 +215,7 @@ module rrh_fh_port
     .write_ready (header_write_ready),
     .write_level (unused_header_levels[0]),
     .read_clk    (eth_tx_clk),
-    .read_rst    (eth_tx_rst),
+    .read_rst    (tx_rst),
     .read_valid  (header_valid),
     .read_data   (header),
     .read_ready  (header_pop),
@@ -246,7 +263,7 @@ module rrh_fh_port
       .write_ready (data_ready),
       .write_level (unused_response_levels[0]),
       .read_clk    (eth_tx_clk),
-      .read_rst    (eth_tx_rst),
+      .read_rst    (tx_rst),
       .read_valid  (response_valid),
       .read_data   (response_byte),
       .read_ready  (response_pop),
@@ -261,7 +278,7 @@ module rrh_fh_port
       .write_ready (length_ready),
       .write_level (unused_length_levels[0]),
       .read_clk    (eth_tx_clk),
-      .read_rst    (eth_tx_rst),
+      .read_rst    (tx_rst),
       .read_valid  (length_valid),
       .read_data   (length_bytes),
       .read_ready  (length_pop),
@@ -270,7 +287,7 @@ module rrh_fh_port
 
     rrh_fh_snapshot_buffer u_snapshot (
       .clk             (eth_tx_clk),
-      .rst             (eth_tx_rst),
+      .rst             (tx_rst),
       .snapshot_valid  (snapshot_valid),
       .snapshot_data   (snapshot_data),
       .snapshot_offset (snapshot_offset),
@@ -310,7 +327,7 @@ module rrh_fh_port
   // Transmit MAC
   rrh_fh_mac_tx #(.PORT(PORT), .CONTROL(CONTROL)) u_mac_tx (
     .clk               (eth_tx_clk),
-    .rst               (eth_tx_rst),
+    .rst               (tx_rst),
     .reg_req           (tx_reg_req),
     .reg_rsp           (tx_reg_rsp),
     .header_valid      (header_valid),
@@ -319,7 +336,7 @@ module rrh_fh_port
     .payload_valid     (payload_valid),
     .payload_word      (payload_word),
     .payload_pop       (payload_pop),
-    .uplink_flush      (uplink_flush),
+    .uplink_flush      (flushing),
     .uplink_quiet      (uplink_quiet),
     .length_valid      (length_valid),
     .length_bytes      (length_bytes),

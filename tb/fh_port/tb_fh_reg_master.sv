@@ -19,7 +19,19 @@ module tb_fh_reg_master
   localparam string NAMES [3] = '{"dsp", "eth_tx", "eth_rx"};
   localparam int    TIMEOUT   = 64;
 
-  localparam int HELD_LIMIT = 6;      // cycles from the release to the response of a held access
+  // Cycles from the release to the answer of an access held through a reset
+  // A counter read waits one visit of its bank of N counters, 3N + 7 cycles at
+  // most, and the port takes a held eth_tx access one cycle after the release.
+  function automatic int held_limit(input logic [15:0] addr);
+    int counters;
+
+    case (DOMAIN)
+      0:       counters = addr[7:3] == 5'd0 && addr[2:0] <= 3'd4 ? 5 : 0;
+      2:       counters = addr[7:3] == 5'b10000 ? 8 : 0;
+      default: counters = addr[7:2] == 6'b110001 ? 4 : 0;
+    endcase
+    return (counters > 0 ? 3 * counters + 7 : 2) + (DOMAIN == 1 ? 1 : 0);
+  endfunction
 
   reg_op_c op;
   bit      busy, held, started;
@@ -154,11 +166,11 @@ module tb_fh_reg_master
     end else if (busy) begin
       if (rsp.ready && !rst) begin
         if (held) begin
-          note($sformatf("port %0d %s: access held through reset completes %0d cycles after the release", PORT,
-                         NAMES[DOMAIN], since_release));
-          check("resets", since_release <= HELD_LIMIT,
-                $sformatf("port %0d %s: access held through reset completes %0d cycles after the release", PORT,
-                          NAMES[DOMAIN], since_release));
+          note($sformatf("port %0d %s: access to %04x held through reset completes %0d cycles after the release",
+                         PORT, NAMES[DOMAIN], op.addr, since_release));
+          check("resets", since_release <= held_limit(op.addr),
+                $sformatf("port %0d %s: held access to %04x completes %0d cycles after the release, limit %0d", PORT,
+                          NAMES[DOMAIN], op.addr, since_release, held_limit(op.addr)));
         end
         if (op.write && rsp.status == REG_OK) restart_counts(1'b0, clear_bits());
         judge(rsp.status, rsp.rdata);
