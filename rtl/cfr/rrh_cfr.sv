@@ -37,7 +37,7 @@ module rrh_cfr
   localparam logic [5:0] OFFSET_SKIPPED2  = 6'(CFR_REG_SKIPPED2);
   localparam logic [5:0] OFFSET_CLEAR     = 6'h3F;
 
-  cfr_settings_t shadow, active, effective;
+  cfr_settings_t shadow, active;
   logic [3:0]    clear;
   logic [31:0]   counter [4];    // peaks1, skipped1, peaks2, skipped2
 
@@ -70,14 +70,34 @@ module rrh_cfr
     end
   end
 
-  // Load the thresholds at the grid's load sample
-  // Both stages use the new value for the sample that enters them at that
-  // strobe.
-  assign effective = grid.strobe && grid.load ? shadow : active;
+  // Register the grid, the reset and the input at the unit's input
+  // The stages run one cycle behind the grid, and the registered reset
+  // releases them in step with it. A load is applied in the cycle after its
+  // strobe, before the stages take the threshold in their phase 0.
+  logic       stage_rst;
+  logic [1:0] stage_phase;
+  logic       load_due;
+  iq16_t      entry;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)              active <= CFR_SETTINGS_DEFAULT;
-    else if (grid.strobe) active <= effective;
+    if (rst) begin
+      stage_rst <= 1'b1;
+      load_due  <= 1'b0;
+    end else begin
+      stage_rst <= 1'b0;
+      load_due  <= grid.strobe && grid.load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_phase <= grid.phase;
+    if (grid.strobe) entry <= in_valid ? in_data : '0;
+  end
+
+  // Load the thresholds
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           active <= CFR_SETTINGS_DEFAULT;
+    else if (load_due) active <= shadow;
   end
 
   // Two stages in series
@@ -86,11 +106,10 @@ module rrh_cfr
 
   rrh_cfr_stage #(.FOLD(FOLD), .ROM_DIRECTORY(ROM_DIRECTORY)) u_stage1 (
     .clk       (clk),
-    .rst       (rst),
-    .grid      (grid),
-    .threshold (effective.threshold1),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
+    .rst       (stage_rst),
+    .phase     (stage_phase),
+    .threshold (active.threshold1),
+    .in_data   (entry),
     .out_data  (middle),
     .found     (found[0]),
     .skipped   (skipped[0])
@@ -98,10 +117,9 @@ module rrh_cfr
 
   rrh_cfr_stage #(.FOLD(FOLD), .ROM_DIRECTORY(ROM_DIRECTORY)) u_stage2 (
     .clk       (clk),
-    .rst       (rst),
-    .grid      (grid),
-    .threshold (effective.threshold2),
-    .in_valid  (1'b1),
+    .rst       (stage_rst),
+    .phase     (stage_phase),
+    .threshold (active.threshold2),
     .in_data   (middle),
     .out_data  (out_data),
     .found     (found[1]),

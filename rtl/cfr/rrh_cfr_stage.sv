@@ -9,11 +9,10 @@ module rrh_cfr_stage
 ) (
   input  logic                       clk,
   input  logic                       rst,
-  input  grid_t                      grid,
-  input  logic [CFR_THRESHOLD_W-1:0] threshold,   // in effect for the sample at this strobe
-  input  logic                       in_valid,
-  input  iq16_t                      in_data,
-  output iq16_t                      out_data,    // held through the strobe cycle of its sample
+  input  logic [1:0]                 phase,       // grid phase, one cycle late
+  input  logic [CFR_THRESHOLD_W-1:0] threshold,   // in effect for the sample taken at the last advance
+  input  iq16_t                      in_data,     // taken at the advance
+  output iq16_t                      out_data,    // held through the next advance
   output logic                       found,       // a peak was decided, one cycle
   output logic                       skipped      // the peak found every generator busy
 );
@@ -24,19 +23,26 @@ module rrh_cfr_stage
 
   // Window phases
   // Each sample is handled in a window of FOLD cycles that starts after its
-  // strobe. Local phase k is the k-th cycle of the window, and the strobe
-  // cycle is the last one. A product or block RAM read issued in phase 1 or 2
-  // is back in phase ARRIVE_1 or ARRIVE_2, which falls in the next window
-  // when 3 or 4 reaches FOLD.
+  // advance, the cycle after its strobe. Local phase k is the k-th cycle of
+  // the window, and the advance is the last one. A product or block RAM read
+  // issued in phase 1 or 2 is back in phase ARRIVE_1 or ARRIVE_2, which falls
+  // in the next window when 3 or 4 reaches FOLD.
   localparam int unsigned ARRIVE_1 = 3 % FOLD;
   localparam int unsigned ARRIVE_2 = 4 % FOLD;
 
-  localparam int unsigned DEPTH       = 7;      // sample history kept for the window and the excess
+  localparam int unsigned DEPTH       = 5;      // power window kept for the compare and the threshold test
   localparam int unsigned DELAY_RING  = CFR_STAGE_LATENCY - 4;
   localparam int unsigned START_WAIT  = 8;      // windows from allocation to the first tap read
   localparam int unsigned OUTPUT_MASK = 12;     // windows after reset whose output is forced to zero
   localparam int unsigned TAP_IDLE    = CFR_PULSE_TAPS;   // address of the zero word after the pulse
   localparam int unsigned AGE_FREE    = CFR_PULSE_TAPS;
+
+  // Port B of the delay RAM reads the threshold in phase FOLD - 2 for the
+  // next window, and the centre sample for the second chain two cycles before
+  // its operand loads (phase 2 at fold 4, phase 1 at fold 3)
+  localparam int unsigned SECOND_LOAD = FOLD == 4 ? 2 : 1;
+  localparam int unsigned SECOND_READ = (SECOND_LOAD + FOLD - 2) % FOLD;
+  localparam int unsigned CENTRE_BACK = FOLD == 4 ? 11 : 10;
 
   typedef logic [17:0] operand_t;
   typedef logic [35:0] product_t;
@@ -62,7 +68,7 @@ module rrh_cfr_stage
   logic            advance;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < FOLD; k++) on[k] <= grid.phase == 2'(k);
+    for (int k = 0; k < FOLD; k++) on[k] <= phase == 2'(k);
   end
 
   assign advance = on[FOLD-1];
@@ -75,24 +81,11 @@ module rrh_cfr_stage
     else if (advance && samples != '1)  samples <= samples + 1'b1;
   end
 
-  // Take the sample and its threshold
-  iq16_t                      history [DEPTH];
-  logic [CFR_THRESHOLD_W-1:0] limit   [DEPTH];
+  // Take the sample
+  iq16_t sample;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int k = 0; k < DEPTH; k++) begin
-        history[k] <= '0;
-        limit[k]   <= '0;
-      end
-    end else if (advance) begin
-      history[0] <= in_valid ? in_data : '0;
-      limit[0]   <= threshold;
-      for (int k = 1; k < DEPTH; k++) begin
-        history[k] <= history[k-1];
-        limit[k]   <= limit[k-1];
-      end
-    end
+  always_ff @(posedge clk) begin
+    if (advance) sample <= in_data;
   end
 
   // Multipliers
@@ -137,34 +130,37 @@ module rrh_cfr_stage
     end
   end
 
-  // Compare the centre with the three on each side
-  logic [2:0] beats_before, holds_after;
+  // Compare each new power with the three before it
+  // rising[k][d] is set when the sample in window[k] beats the one d + 1
+  // places older. The flags move along with the window, so the centre,
+  // window[3], meets each neighbour in exactly one comparison.
+  logic [2:0] rising [4];
   logic       local_max;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      beats_before <= '0;
-      holds_after  <= '0;
+      for (int k = 0; k < 4; k++) rising[k] <= '0;
     end else begin
-      for (int k = 1; k <= 3; k++) begin
-        beats_before[k-1] <= window[3] >  window[3+k];
-        holds_after[k-1]  <= window[3] >= window[3-k];
+      for (int d = 0; d < 3; d++) rising[0][d] <= window[0] > window[d+1];
+      if (advance) begin
+        for (int k = 1; k < 4; k++) rising[k] <= rising[k-1];
       end
     end
   end
 
-  assign local_max = &beats_before & &holds_after;
+  assign local_max = &rising[3] & !rising[2][0] & !rising[1][1] & !rising[0][2];
 
   // Normalize the power two windows before it is the centre
-  // The coarse shift by 8 k[3:2] ends in the strobe cycle at both folds and
-  // is kept for the next window, where the fine shift by 2 k[1:0] follows.
-  logic [31:0] norm_power, norm_coarse, coarse_kept, normalized;
+  // The coarse shift by 8 k[3:2] ends in the advance at both folds and is
+  // kept for the next window, where the fine shift by 2 k[1:0] follows.
+  // window[1] holds still from the advance, so the shift found a cycle
+  // earlier applies to it from phase 1 on.
+  logic [31:0] norm_coarse, coarse_kept, normalized;
   logic [3:0]  norm_shift, coarse_shift, shift_kept;
 
   always_ff @(posedge clk) begin
-    norm_power   <= window[1];
     norm_shift   <= leading_pairs(window[1]);
-    norm_coarse  <= norm_power << {norm_shift[3:2], 3'b000};
+    norm_coarse  <= window[1] << {norm_shift[3:2], 3'b000};
     coarse_shift <= norm_shift;
     if (advance) begin
       coarse_kept <= norm_coarse;
@@ -247,22 +243,27 @@ module rrh_cfr_stage
     else if (advance) step <= {step[7:1], local_max};
   end
 
+  // Read the threshold and the centre sample back from the delay RAM
+  logic [17:0]                b_read;
+  logic [CFR_THRESHOLD_W-1:0] limit_last, chain_limit;
+
+  always_ff @(posedge clk) begin
+    if (on[0])                limit_last  <= b_read[15:0];
+    if (advance && local_max) chain_limit <= limit_last;
+  end
+
   // Capture the local maximum for the chain
   // The rounding shift 15 - k and its half are formed here, off the path
   // through the product.
-  logic [CFR_THRESHOLD_W-1:0] chain_limit;
-  logic [3:0]                 ratio_shift;
-  logic [14:0]                ratio_half;
-  logic [18:0]                chain_triple;
-  iq16_t                      chain_sample;
+  logic [3:0]  ratio_shift;
+  logic [14:0] ratio_half;
+  logic [18:0] chain_triple;
 
   always_ff @(posedge clk) begin
     if (on[2] && step[1]) begin
-      chain_limit  <= limit[6];
       ratio_shift  <= 4'd15 - k_next;
       ratio_half   <= k_next == 4'd15 ? '0 : 15'd1 << (4'd14 - k_next);
       chain_triple <= {2'b00, y0_next} + {1'b0, y0_next, 1'b0};
-      chain_sample <= history[6];
     end
   end
 
@@ -303,7 +304,6 @@ module rrh_cfr_stage
 
   // Hand over to the second chain
   logic [CFR_GAIN_W-1:0] gain;
-  iq16_t                 excess_sample;
   logic [1:0]            allocated_generator, excess_generator;
   logic                  allocated_take, excess_take;
 
@@ -312,28 +312,18 @@ module rrh_cfr_stage
       if (ratio >= 34'd1 << CFR_GAIN_FRAC) gain <= '0;
       else if (ratio == 0)                 gain <= '1;
       else                                 gain <= 17'((34'd1 << CFR_GAIN_FRAC) - ratio);
-      excess_sample    <= chain_sample;
       excess_generator <= allocated_generator;
       excess_take      <= allocated_take;
     end
   end
 
-  // Keep the product of the second chain
+  // Round the product of the second chain
   // It comes back in phase 1 of the next window at both folds.
-  logic [35:0]           second_product;
-  logic [21:0]           excess_wide;
-  logic signed [CFR_EXCESS_W-1:0] excess_i [CFR_GENERATORS];
-  logic signed [CFR_EXCESS_W-1:0] excess_q [CFR_GENERATORS];
+  logic [35:0] second_product;
+  logic [21:0] excess_wide;
 
   assign second_product = FOLD == 3 ? d_product : a_product;
   assign excess_wide    = 22'(($signed(second_product[35:14]) + 22'sd1) >>> 1);
-
-  always_ff @(posedge clk) begin
-    if (on[1] && excess_take) begin
-      if (step[7]) excess_i[excess_generator] <= excess_wide[CFR_EXCESS_W-1:0];
-      if (step[8]) excess_q[excess_generator] <= excess_wide[CFR_EXCESS_W-1:0];
-    end
-  end
 
   // Allocate a generator
   // age counts windows since the generator was last taken and saturates at
@@ -375,13 +365,11 @@ module rrh_cfr_stage
 
   // Run the generators
   // A generator reads its first tap 9 windows after it was taken, the window
-  // for output sample n + 21. The excess follows the tap address in early_i
-  // and early_q and one window later, with the products, in active_i and
-  // active_q.
-  logic signed [CFR_EXCESS_W-1:0] early_i  [CFR_GENERATORS];
-  logic signed [CFR_EXCESS_W-1:0] early_q  [CFR_GENERATORS];
-  logic signed [CFR_EXCESS_W-1:0] active_i [CFR_GENERATORS];
-  logic signed [CFR_EXCESS_W-1:0] active_q [CFR_GENERATORS];
+  // for output sample n + 21. Its excess waits in the bank that is not
+  // playing, and the first tap read switches banks. The products of a window
+  // use the bank that played in the window before, which read_bank keeps.
+  logic [CFR_GENERATORS-1:0] playing_bank;
+  logic [CFR_GENERATORS-1:2] read_bank;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -390,11 +378,9 @@ module rrh_cfr_stage
         pending[g]     <= 1'b0;
         countdown[g]   <= '0;
         tap_address[g] <= 7'(TAP_IDLE);
-        early_i[g]     <= '0;
-        early_q[g]     <= '0;
-        active_i[g]    <= '0;
-        active_q[g]    <= '0;
       end
+      playing_bank <= '0;
+      read_bank    <= '0;
     end else if (advance) begin
       for (int g = 0; g < CFR_GENERATORS; g++) begin
         if (taking[g])                   age[g] <= 7'd1;
@@ -409,27 +395,87 @@ module rrh_cfr_stage
         end
 
         if (pending[g] && countdown[g] == 0) begin
-          tap_address[g] <= '0;
-          early_i[g]     <= excess_i[g];
-          early_q[g]     <= excess_q[g];
+          tap_address[g]  <= '0;
+          playing_bank[g] <= !playing_bank[g];
         end else if (tap_address[g] != 7'(TAP_IDLE)) begin
           tap_address[g] <= tap_address[g] + 1'b1;
         end
-
-        active_i[g] <= early_i[g];
-        active_q[g] <= early_q[g];
       end
+      read_bank <= playing_bank[CFR_GENERATORS-1:2];
     end
+  end
+
+  // Keep the excess of every generator in distributed RAM
+  // Words are {generator, bank}. The read address is set a cycle ahead for
+  // the generator whose operands load next: generator 0 in the advance and
+  // generator g in phase g - 1 of the next window.
+  logic [CFR_EXCESS_W-1:0] excess_i_words [8];
+  logic [CFR_EXCESS_W-1:0] excess_q_words [8];
+  logic [2:0]              excess_address, read_address;
+  logic                    write_i, write_q;
+
+  // Start from zero, as configuration does
+  initial begin
+    for (int k = 0; k < 8; k++) begin
+      excess_i_words[k] = '0;
+      excess_q_words[k] = '0;
+    end
+  end
+
+  assign excess_address = {excess_generator, !playing_bank[excess_generator]};
+  assign write_i        = on[1] && excess_take && step[7];
+  assign write_q        = on[1] && excess_take && step[8];
+
+  always_ff @(posedge clk) begin
+    if (write_i) excess_i_words[excess_address] <= excess_wide[CFR_EXCESS_W-1:0];
+    if (write_q) excess_q_words[excess_address] <= excess_wide[CFR_EXCESS_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (on[FOLD-2])   read_address <= {2'd0, playing_bank[0]};
+    else if (advance) read_address <= {2'd1, playing_bank[1]};
+    else if (on[0])   read_address <= {2'd2, read_bank[2]};
+    else              read_address <= {2'd3, read_bank[3]};
+  end
+
+  always_ff @(posedge clk) begin
+    b_left <= excess_i_words[read_address];
+    c_left <= excess_q_words[read_address];
+  end
+
+  // Keep a copy of generator 3 for D at fold 3
+  // D loads its I in the advance and its Q in phase 0, the same cycles as
+  // generators 0 and 1 on B and C, so it needs a read port of its own.
+  // Words are {I or Q, bank}.
+  logic [CFR_EXCESS_W-1:0] stored_d;
+
+  if (FOLD == 3) begin : g_excess_d
+    logic [CFR_EXCESS_W-1:0] words [4];
+    logic [1:0]              d_address;
+
+    initial begin
+      for (int k = 0; k < 4; k++) words[k] = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if ((write_i || write_q) && excess_generator == 2'd3)
+        words[{write_q, !playing_bank[3]}] <= excess_wide[CFR_EXCESS_W-1:0];
+      d_address <= {!on[FOLD-2], playing_bank[3]};
+    end
+
+    assign stored_d = words[d_address];
+  end else begin : g_no_excess_d
+    assign stored_d = '0;
   end
 
   // Load the operands for the next phase
   always_ff @(posedge clk) begin
     if (advance) begin
-      a_left  <= in_valid ? from_sample(in_data.i) : '0;
-      a_right <= in_valid ? from_sample(in_data.i) : '0;
+      a_left  <= from_sample(in_data.i);
+      a_right <= from_sample(in_data.i);
     end else if (on[0]) begin
-      a_left  <= from_sample(history[0].q);
-      a_right <= from_sample(history[0].q);
+      a_left  <= from_sample(sample.q);
+      a_right <= from_sample(sample.q);
     end else if (on[1]) begin
       if (step[1]) begin
         a_left  <= {1'b0, m_next};
@@ -438,26 +484,12 @@ module rrh_cfr_stage
         a_left  <= {2'b00, chain_limit};
         a_right <= {1'b0, y1};
       end else begin
-        a_left  <= {2'b00, limit[5]};
-        a_right <= {2'b00, limit[5]};
+        a_left  <= {2'b00, limit_last};
+        a_right <= {2'b00, limit_last};
       end
     end else begin
-      a_left  <= step[7] ? from_sample(excess_sample.q) : from_sample(excess_sample.i);
+      a_left  <= from_sample(b_read[15:0]);
       a_right <= {1'b0, gain};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_left <= early_i[0];
-      c_left <= early_q[0];
-    end else begin
-      for (int g = 1; g < CFR_GENERATORS; g++) begin
-        if (on[g-1]) begin
-          b_left <= active_i[g];
-          c_left <= active_q[g];
-        end
-      end
     end
   end
 
@@ -477,23 +509,25 @@ module rrh_cfr_stage
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      d_left  <= early_i[3];
+      d_left  <= stored_d;
       d_right <= rom_b_data;
     end else if (on[0]) begin
-      d_left  <= active_q[3];
+      d_left  <= stored_d;
     end else begin
-      d_left  <= step[7] ? from_sample(excess_sample.q) : from_sample(excess_sample.i);
+      d_left  <= from_sample(b_read[15:0]);
       d_right <= {1'b0, gain};
     end
   end
 
   // Delay line
-  // Port A writes I in phase 1 and Q in phase 2 and returns the word it
-  // replaces, written DELAY_RING windows earlier. A word read before the ring
-  // has filled since reset is taken as zero.
+  // Port A writes the threshold in phase 0, I in phase 1 and Q in phase 2.
+  // A sample write returns the word it replaces, written DELAY_RING windows
+  // earlier, and a word read before the ring has filled since reset is taken
+  // as zero. The thresholds sit in a ring of 16 words above the samples.
   logic [6:0]         delay_pointer;
   logic               delay_filled;
-  logic [17:0]        delay_read, unused_port_b;
+  logic [9:0]         a_address;
+  logic [17:0]        a_write_data, delay_read;
   logic signed [15:0] delayed_i, delayed_q;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -501,19 +535,49 @@ module rrh_cfr_stage
     else if (advance) delay_pointer <= delay_pointer == 7'(DELAY_RING - 1) ? '0 : delay_pointer + 1'b1;
   end
 
+  always_comb begin
+    a_address    = {2'b00, delay_pointer, on[2]};
+    a_write_data = on[2] ? from_sample(sample.q) : from_sample(sample.i);
+    if (on[0]) begin
+      a_address    = {2'b01, 4'b0000, delay_pointer[3:0]};
+      a_write_data = {2'b00, threshold};
+    end
+  end
+
+  // Follow the centre sample of the second chain
+  // centre_pointer is delay_pointer - CENTRE_BACK, the I word that the
+  // step 6 product needs, and the Q word of step 7 is one window older.
+  logic [6:0] centre_pointer, centre_before;
+  logic       second_q;
+  logic [9:0] b_address;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      centre_pointer <= 7'(DELAY_RING - CENTRE_BACK);
+      centre_before  <= 7'(DELAY_RING - CENTRE_BACK - 1);
+    end else if (advance) begin
+      centre_pointer <= centre_pointer == 7'(DELAY_RING - 1) ? '0 : centre_pointer + 1'b1;
+      centre_before  <= centre_pointer;
+    end
+  end
+
+  assign second_q  = FOLD == 3 ? step[6] : step[7];
+  assign b_address = on[SECOND_READ] ? (second_q ? {2'b00, centre_before, 1'b1} : {2'b00, centre_pointer, 1'b0})
+                                     : {2'b01, 4'b0000, delay_pointer[3:0] - 4'd4};
+
   rrh_dual_ram #(.READ_BEFORE_WRITE_A(1'b1)) u_delay (
     .a_clk        (clk),
     .a_enable     (1'b1),
-    .a_write      (on[1] | on[2]),
-    .a_address    ({2'b00, delay_pointer, on[2]}),
-    .a_write_data (on[2] ? from_sample(history[0].q) : from_sample(history[0].i)),
+    .a_write      (on[0] | on[1] | on[2]),
+    .a_address    (a_address),
+    .a_write_data (a_write_data),
     .a_read_data  (delay_read),
     .b_clk        (clk),
-    .b_enable     (1'b0),
+    .b_enable     (on[FOLD-2] | on[SECOND_READ]),
     .b_write      (1'b0),
-    .b_address    ('0),
+    .b_address    (b_address),
     .b_write_data ('0),
-    .b_read_data  (unused_port_b)
+    .b_read_data  (b_read)
   );
 
   always_ff @(posedge clk) begin
@@ -546,6 +610,8 @@ module rrh_cfr_stage
   end
 
   // Saturate
+  // The output keeps its reset, because the unit presents it from the first
+  // strobe after reset with its valid flag set.
   iq16_t result;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -566,7 +632,7 @@ module rrh_cfr_stage
   end
 
   logic unused;
-  assign unused = ^{grid, unused_port_b, delay_read[17:16], rom_a_data[17], rom_b_data[17],
+  assign unused = ^{delay_read[17:16], b_read[17:16], rom_a_data[17], rom_b_data[17],
                     excess_wide[21:18], a_product[35:34], normalized[14:0], newton[14:0],
                     second_product[13:0], twice_i[0], twice_q[0], d_left, d_right};
 

@@ -153,35 +153,33 @@ module rrh_rx_agc
   logic [1:0]         result_clips;
   logic               result_valid;
 
+  always_ff @(posedge clk) begin
+    if (step[1]) scale_gain <= gain_code;
+    if (kinds[1] == SCALE_I || kinds[1] == SCALE_Q) top <= 21'(($signed(product) + 36'sd16384) >>> 15);
+    if (kinds[2] == SCALE_I) begin
+      scaled_i <= clipped;
+      clip_i   <= clip;
+    end
+  end
+
+  // The outputs keep their reset, because the framer takes every sample,
+  // valid or not
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       power        <= '0;
-      top          <= '0;
-      scaled_i     <= '0;
-      clip_i       <= 1'b0;
       result       <= '0;
       result_gain  <= '0;
-      scale_gain   <= '0;
       result_clips <= '0;
       result_valid <= 1'b0;
     end else begin
-      if (step[1]) scale_gain <= gain_code;
-      if (kinds[1] == SCALE_I || kinds[1] == SCALE_Q) top <= 21'(($signed(product) + 36'sd16384) >>> 15);
       if (kinds[1] == SQUARE_I) power <= (firsts[1] ? '0 : power) + POWER_W'(product);
       if (kinds[1] == SQUARE_Q) power <= power + POWER_W'(product);
-      case (kinds[2])
-        SCALE_I: begin
-          scaled_i <= clipped;
-          clip_i   <= clip;
-        end
-        SCALE_Q: begin
-          result       <= {scaled_i, clipped};
-          result_gain  <= scale_gain;
-          result_clips <= {clip_i, clip};
-          result_valid <= previous_valid;
-        end
-        default: ;
-      endcase
+      if (kinds[2] == SCALE_Q) begin
+        result       <= {scaled_i, clipped};
+        result_gain  <= scale_gain;
+        result_clips <= {clip_i, clip};
+        result_valid <= previous_valid;
+      end
     end
   end
 
@@ -200,22 +198,15 @@ module rrh_rx_agc
   assign fraction = agc_log2_fraction(32'(below));
 
   // Find the leading one, take the four bits below it, then look up the fraction
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      power_held    <= '0;
-      exponent      <= '0;
-      exponent_held <= '0;
-      below         <= '0;
-      empty         <= 1'b1;
-      level_now     <= '0;
-    end else begin
-      power_held    <= power;
-      exponent      <= leading;
-      exponent_held <= exponent;
-      below         <= 4'({power_held, 4'b0000} >> exponent);
-      empty         <= power_held == '0;
-      level_now     <= empty ? '0 : {exponent_held, fraction[3:0]};
-    end
+  // The pipeline follows power within four cycles of reset, long before the
+  // first frame decision reads it.
+  always_ff @(posedge clk) begin
+    power_held    <= power;
+    exponent      <= leading;
+    exponent_held <= exponent;
+    below         <= 4'({power_held, 4'b0000} >> exponent);
+    empty         <= power_held == '0;
+    level_now     <= empty ? '0 : {exponent_held, fraction[3:0]};
   end
 
   // Latch the settings and the lost marks at each frame's first input. The
@@ -270,65 +261,54 @@ module rrh_rx_agc
 
   assign current_index = 12'(index_now);
 
+  // Compare and clamp the candidates, each written in the decision step
+  // before its use
+  always_ff @(posedge clk) begin
+    // Wanted index 16 + (target + 128 - level) >> 2, and the candidates
+    if (decide[0]) begin
+      wanted       <= (frame.target - $signed(12'(level_now))) >>> 2;
+      low_limit    <= frame.low > frame.high ? frame.high : frame.low;
+      raised       <= current_index + frame.step_up;
+      window_low   <= current_index - frame.hysteresis;
+      window_high  <= current_index + frame.hysteresis;
+      current_low  <= current_index < frame.low;
+      current_high <= current_index > frame.high;
+    end
+
+    // Compare the candidates with the limits
+    if (decide[1]) begin
+      wanted_low  <= wanted < frame.low;
+      wanted_high <= wanted > frame.high;
+      raised_low  <= raised < frame.low;
+      raised_high <= raised > frame.high;
+      kept        <= current_low ? low_limit : current_high ? frame.high : current_index;
+    end
+
+    // Clamp, the high limit winning
+    if (decide[2]) begin
+      bounded        <= wanted_low ? low_limit : wanted_high ? frame.high : wanted;
+      raised_bounded <= raised_low ? low_limit : raised_high ? frame.high : raised;
+    end
+
+    // Compare the wanted index with the hysteresis window and the raised index
+    if (decide[3]) begin
+      steady       <= bounded >= window_low && bounded <= window_high;
+      rising       <= bounded > current_index;
+      raised_first <= raised < bounded;
+    end
+  end
+
+  // Update the index and the gain
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      decide         <= '0;
-      wanted         <= '0;
-      bounded        <= '0;
-      low_limit      <= '0;
-      raised         <= '0;
-      window_low     <= '0;
-      window_high    <= '0;
-      kept           <= '0;
-      raised_bounded <= '0;
-      current_low    <= 1'b0;
-      current_high   <= 1'b0;
-      wanted_low     <= 1'b0;
-      wanted_high    <= 1'b0;
-      raised_low     <= 1'b0;
-      raised_high    <= 1'b0;
-      steady         <= 1'b0;
-      rising         <= 1'b0;
-      raised_first   <= 1'b0;
-      index_now      <= AGC_INDEX_W'(AGC_UNITY_INDEX);
-      gain_code      <= AGC_GAIN_W'(agc_gain(AGC_UNITY_INDEX));
-      status_level   <= '0;
+      decide       <= '0;
+      index_now    <= AGC_INDEX_W'(AGC_UNITY_INDEX);
+      gain_code    <= AGC_GAIN_W'(agc_gain(AGC_UNITY_INDEX));
+      status_level <= '0;
     end else begin
       decide <= {decide[4:0], step_in && start};
 
-      // Wanted index 16 + (target + 128 - level) >> 2, and the candidates
-      if (decide[0]) begin
-        status_level <= level_now;
-        wanted       <= (frame.target - $signed(12'(level_now))) >>> 2;
-        low_limit    <= frame.low > frame.high ? frame.high : frame.low;
-        raised       <= current_index + frame.step_up;
-        window_low   <= current_index - frame.hysteresis;
-        window_high  <= current_index + frame.hysteresis;
-        current_low  <= current_index < frame.low;
-        current_high <= current_index > frame.high;
-      end
-
-      // Compare the candidates with the limits
-      if (decide[1]) begin
-        wanted_low  <= wanted < frame.low;
-        wanted_high <= wanted > frame.high;
-        raised_low  <= raised < frame.low;
-        raised_high <= raised > frame.high;
-        kept        <= current_low ? low_limit : current_high ? frame.high : current_index;
-      end
-
-      // Clamp, the high limit winning
-      if (decide[2]) begin
-        bounded        <= wanted_low ? low_limit : wanted_high ? frame.high : wanted;
-        raised_bounded <= raised_low ? low_limit : raised_high ? frame.high : raised;
-      end
-
-      // Compare the wanted index with the hysteresis window and the raised index
-      if (decide[3]) begin
-        steady       <= bounded >= window_low && bounded <= window_high;
-        rising       <= bounded > current_index;
-        raised_first <= raised < bounded;
-      end
+      if (decide[0]) status_level <= level_now;
 
       // Hold within the hysteresis, rise by at most step_up, fall at once
       if (decide[4]) begin

@@ -42,6 +42,16 @@ module rrh_rx_chain
     .local_grid (stage_grid)
   );
 
+  // Register the reset for the stages
+  // The stages run on the local grid one cycle late, so a reset released one
+  // cycle late lets them go in step with their first strobe.
+  logic stage_rst;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stage_rst <= 1'b1;
+    else     stage_rst <= 1'b0;
+  end
+
   // Take every sample, a missing one enters as a lost zero
   logic  sample_valid, sample_lost;
   iq16_t sample;
@@ -50,12 +60,14 @@ module rrh_rx_chain
     if (rst) begin
       sample_valid <= 1'b0;
       sample_lost  <= 1'b0;
-      sample       <= '0;
     end else if (grid.strobe) begin
       sample_valid <= in_valid;
       sample_lost  <= port_lost || !in_valid;
-      sample       <= in_valid ? {in_data.i, 4'b0000, in_data.q, 4'b0000} : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid.strobe) sample <= in_valid ? {in_data.i, 4'b0000, in_data.q, 4'b0000} : '0;
   end
 
   // Settings and status
@@ -90,7 +102,7 @@ module rrh_rx_chain
 
   rrh_rx_dc #(.FOLD(FOLD)) u_dc (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (stage_rst),
     .grid       (stage_grid),
     .in_valid   (sample_valid),
     .in_lost    (sample_lost),
@@ -110,7 +122,7 @@ module rrh_rx_chain
 
   rrh_rx_iq #(.FOLD(FOLD)) u_iq (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (dc_valid),
     .in_lost   (dc_lost),
@@ -129,7 +141,7 @@ module rrh_rx_chain
 
   rrh_rx_halfband #(.FOLD(FOLD)) u_halfband (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (iq_valid),
     .in_lost   (iq_lost),
@@ -145,7 +157,7 @@ module rrh_rx_chain
 
   rrh_dsp_channel #(.FOLD(FOLD)) u_channel (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (half_valid),
     .in_lost   (half_lost),
@@ -158,7 +170,7 @@ module rrh_rx_chain
   // AGC
   rrh_rx_agc #(.FOLD(FOLD), .EARLY(1)) u_agc (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (channel_valid),
     .in_lost   (channel_lost),

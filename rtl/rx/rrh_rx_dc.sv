@@ -45,15 +45,17 @@ module rrh_rx_dc
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sample        <= '0;
-      sample_valid  <= 1'b0;
-      sample_lost   <= 1'b0;
-      sample_bypass <= 1'b0;
-      sample_shift  <= '0;
+      sample_valid <= 1'b0;
+      sample_lost  <= 1'b0;
     end else if (grid.strobe) begin
+      sample_valid <= in_valid;
+      sample_lost  <= in_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid.strobe) begin
       sample        <= in_data;
-      sample_valid  <= in_valid;
-      sample_lost   <= in_lost;
       sample_bypass <= bypass;
       sample_shift  <= shift;
     end
@@ -80,23 +82,24 @@ module rrh_rx_dc
     assign rounded = accumulator[ACC_W-1:DC_FRACTION];
 
     // Subtract, saturate and shift, then accumulate, one step per dsp cycle
+    always_ff @(posedge clk) begin
+      if (step[0]) error <= ERROR_W'(x) - ERROR_W'(rounded);
+      if (step[1]) begin
+        increment <= sample_bypass || sample_lost ? '0
+                   : ACC_W'(error) <<< (DC_FRACTION - 32'(sample_shift));
+      end
+      estimate[r] <= saturate(ERROR_W'(rounded));
+    end
+
+    // The result keeps its reset, because the alignment takes it in every
+    // sample and the next stage keeps even invalid samples in its history
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         accumulator <= ACC_W'(1) <<< (DC_FRACTION - 1);
-        increment   <= '0;
-        error       <= '0;
         result[r]   <= '0;
-        estimate[r] <= '0;
       end else begin
-        if (step[0]) error <= ERROR_W'(x) - ERROR_W'(rounded);
-        if (step[1]) begin
-          result[r] <= sample_bypass ? x : saturate(error);
-          increment <= sample_bypass || sample_lost ? '0
-                     : ACC_W'(error) <<< (DC_FRACTION - 32'(sample_shift));
-        end
+        if (step[1]) result[r]   <= sample_bypass ? x : saturate(error);
         if (step[2]) accumulator <= accumulator + increment;
-
-        estimate[r] <= saturate(ERROR_W'(rounded));
       end
     end
   end

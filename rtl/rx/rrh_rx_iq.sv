@@ -215,36 +215,37 @@ module rrh_rx_iq
   assign sum_top     = sum[35:16];
   assign sum_limited = sum_top[19:15] != {5{sum_top[19]}} ? {sum_top[19], {15{!sum_top[19]}}} : sum_top[15:0];
 
+  // Each of these is written before its first use after reset. The results
+  // keep their reset, because the alignment takes them in every sample.
+  always_ff @(posedge clk) begin
+    if (step[0] && x.group == 2'd0) stride_i <= x.data.i;
+    if (step[1]) begin
+      held_i      <= x.data.i;
+      held_stride <= x.group == 2'd0;
+    end
+    if (kinds[1] == CORRECT_Q) partial <= $signed(product) + 36'sd32768;
+    if (kinds[1] == CORRECT_I) sum <= partial + $signed(product);
+    if (step[4] && held_stride) stride_q <= sum_limited;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      partial      <= '0;
-      sum          <= '0;
-      held_i       <= '0;
       held_valid   <= 1'b0;
       held_lost    <= 1'b0;
-      held_stride  <= 1'b0;
-      stride_i     <= '0;
-      stride_q     <= '0;
       result_i     <= '0;
       result_q     <= '0;
       result_valid <= 1'b0;
       result_lost  <= 1'b0;
     end else begin
-      if (step[0] && x.group == 2'd0) stride_i <= x.data.i;
       if (step[1]) begin
-        held_i      <= x.data.i;
-        held_valid  <= x.valid;
-        held_lost   <= x.lost;
-        held_stride <= x.group == 2'd0;
+        held_valid <= x.valid;
+        held_lost  <= x.lost;
       end
-      if (kinds[1] == CORRECT_Q) partial <= $signed(product) + 36'sd32768;
-      if (kinds[1] == CORRECT_I) sum <= partial + $signed(product);
       if (step[4]) begin
         result_i     <= held_i;
         result_valid <= held_valid;
         result_lost  <= held_lost;
         result_q     <= sum_limited;
-        if (held_stride) stride_q <= sum_limited;
       end
     end
   end
@@ -255,32 +256,30 @@ module rrh_rx_iq
 
   assign term = SUM_W'($signed(product));
 
+  // The sums restart at each frame's first stride sample, and the first
+  // frame after reset is held, so they need no reset
+  always_ff @(posedge clk) begin
+    case (kinds[1])
+      SQUARE_I: begin
+        power      <= (firsts[1] ? '0 : power) + term;
+        difference <= (firsts[1] ? '0 : difference) - term;
+      end
+      SQUARE_Q: begin
+        power      <= power + term;
+        difference <= difference + term;
+      end
+      PRODUCT_IQ: correlation <= (firsts[1] ? '0 : correlation) + term;
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      power      <= '0;
-      difference <= '0;
-      correlation      <= '0;
-      power_done <= 1'b0;
+      power_done       <= 1'b0;
       correlation_done <= 1'b0;
     end else begin
-      power_done <= 1'b0;
-      correlation_done <= 1'b0;
-      case (kinds[1])
-        SQUARE_I: begin
-          power      <= (firsts[1] ? '0 : power) + term;
-          difference <= (firsts[1] ? '0 : difference) - term;
-        end
-        SQUARE_Q: begin
-          power      <= power + term;
-          difference <= difference + term;
-          power_done <= lasts[1];
-        end
-        PRODUCT_IQ: begin
-          correlation      <= (firsts[1] ? '0 : correlation) + term;
-          correlation_done <= lasts[1];
-        end
-        default: ;
-      endcase
+      power_done       <= kinds[1] == SQUARE_Q && lasts[1];
+      correlation_done <= kinds[1] == PRODUCT_IQ && lasts[1];
     end
   end
 
@@ -330,18 +329,11 @@ module rrh_rx_iq
   assign twice_b = {(TERM_W+1)'(b_now), 1'b0} - (TERM_W+2)'(term_b);
 
   if (SPLIT != 0) begin : g_split
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        part_a_held  <= '0;
-        part_b_held  <= '0;
-        twice_a_held <= '0;
-        twice_b_held <= '0;
-      end else begin
-        if (steps_b[2]) part_b_held  <= part_b;
-        if (steps_b[4]) twice_b_held <= twice_b;
-        if (steps_a[0]) part_a_held  <= part_a;
-        if (steps_a[2]) twice_a_held <= twice_a;
-      end
+    always_ff @(posedge clk) begin
+      if (steps_b[2]) part_b_held  <= part_b;
+      if (steps_b[4]) twice_b_held <= twice_b;
+      if (steps_a[0]) part_a_held  <= part_a;
+      if (steps_a[2]) twice_a_held <= twice_a;
     end
   end else begin : g_direct
     assign part_a_held  = part_a;
@@ -365,31 +357,27 @@ module rrh_rx_iq
     else if (frame.freeze || frame.hold || empty) a_new = a_now;
   end
 
+  always_ff @(posedge clk) begin
+    if (steps_b[0]) begin
+      exponent_held <= exponent;
+      empty         <= power == '0;
+    end
+    if (steps_b[1])       shift  <= exponent_held + 6'(frame.step);
+    if (steps_b[2+SPLIT]) term_b <= TERM_W'(part_b_held >>> shift[2:0]);
+    if (steps_a[SPLIT])   term_a <= TERM_W'(part_a_held >>> shift[2:0]);
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      update_b      <= '0;
-      update_a      <= '0;
-      exponent_held <= '0;
-      shift         <= '0;
-      empty         <= 1'b0;
-      term_a        <= '0;
-      term_b        <= '0;
-      a_now         <= '0;
-      b_now         <= 18'sd65536;
+      update_b <= '0;
+      update_a <= '0;
+      a_now    <= '0;
+      b_now    <= 18'sd65536;
     end else begin
       update_b <= steps_b[$high(steps_b)-1:0];
       update_a <= steps_a[$high(steps_a)-1:0];
-
-      if (steps_b[0]) begin
-        exponent_held <= exponent;
-        empty         <= power == '0;
-      end
-      if (steps_b[1])         shift  <= exponent_held + 6'(frame.step);
-      if (steps_b[2+SPLIT])   term_b <= TERM_W'(part_b_held >>> shift[2:0]);
-      if (steps_b[3+2*SPLIT]) b_now  <= b_new;
-
-      if (steps_a[SPLIT])     term_a <= TERM_W'(part_a_held >>> shift[2:0]);
-      if (steps_a[1+2*SPLIT]) a_now  <= a_new;
+      if (steps_b[3+2*SPLIT]) b_now <= b_new;
+      if (steps_a[1+2*SPLIT]) a_now <= a_new;
     end
   end
 

@@ -46,6 +46,16 @@ module rrh_tx_chain
     .local_grid (stage_grid)
   );
 
+  // Register the reset for the stages
+  // The stages run on the local grid one cycle late, so a reset released one
+  // cycle late lets them go in step with their first strobe.
+  logic stage_rst;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stage_rst <= 1'b1;
+    else     stage_rst <= 1'b0;
+  end
+
   // Take an input on every even sample, a missing one enters as zero
   logic  sample_valid, return_valid;
   iq16_t sample, returned;
@@ -53,16 +63,17 @@ module rrh_tx_chain
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sample_valid <= 1'b0;
-      sample       <= '0;
       return_valid <= 1'b0;
-      returned     <= '0;
     end else if (grid.strobe) begin
-      if (grid.even) begin
-        sample_valid <= in_valid;
-        sample       <= in_valid ? {in_data.i, 4'b0000, in_data.q, 4'b0000} : '0;
-      end
+      if (grid.even) sample_valid <= in_valid;
       return_valid <= cfr_return_valid;
-      returned     <= cfr_return_valid ? cfr_return_data : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid.strobe) begin
+      if (grid.even) sample <= in_valid ? {in_data.i, 4'b0000, in_data.q, 4'b0000} : '0;
+      returned <= cfr_return_valid ? cfr_return_data : '0;
     end
   end
 
@@ -87,7 +98,7 @@ module rrh_tx_chain
 
   rrh_tx_gain #(.FOLD(FOLD)) u_gain (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (sample_valid),
     .in_data   (sample),
@@ -103,7 +114,7 @@ module rrh_tx_chain
 
   rrh_dsp_channel #(.FOLD(FOLD)) u_channel (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (gain_valid),
     .in_lost   (1'b0),
@@ -116,7 +127,7 @@ module rrh_tx_chain
   // Halfband interpolator, on to the CFR
   rrh_tx_halfband #(.FOLD(FOLD), .EARLY(1)) u_halfband (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (stage_rst),
     .grid      (stage_grid),
     .in_valid  (channel_valid),
     .in_data   (channel_data),
@@ -129,7 +140,7 @@ module rrh_tx_chain
 
   rrh_tx_precorrection #(.FOLD(FOLD), .EARLY(1)) u_precorrection (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (stage_rst),
     .grid          (stage_grid),
     .in_valid      (return_valid),
     .in_data       (returned),

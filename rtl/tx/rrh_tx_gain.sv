@@ -39,14 +39,14 @@ module rrh_tx_gain
   logic [TX_GAIN_W-1:0] sample_gain;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sample       <= '0;
-      sample_valid <= 1'b0;
-      sample_gain  <= '0;
-    end else if (step_in) begin
-      sample       <= in_data;
-      sample_valid <= in_valid;
-      sample_gain  <= gain;
+    if (rst)          sample_valid <= 1'b0;
+    else if (step_in) sample_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_in) begin
+      sample      <= in_data;
+      sample_gain <= gain;
     end
   end
 
@@ -77,25 +77,24 @@ module rrh_tx_gain
   logic [1:0] result_clips;
   logic       result_valid;
 
+  always_ff @(posedge clk) begin
+    if (step[2] || step[3]) top <= 22'(($signed(product) + 36'sd8192) >>> TX_GAIN_SHIFT);
+    if (step[3]) begin
+      scaled_i <= clipped;
+      clip_i   <= clip;
+    end
+    if (step[4]) result_clips <= {clip_i, clip};
+  end
+
+  // The result keeps its reset, because the alignment takes it in every
+  // sample and the channel filter keeps even invalid samples in its history
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      top          <= '0;
-      scaled_i     <= '0;
-      clip_i       <= 1'b0;
       result       <= '0;
-      result_clips <= '0;
       result_valid <= 1'b0;
-    end else begin
-      if (step[2] || step[3]) top <= 22'(($signed(product) + 36'sd8192) >>> TX_GAIN_SHIFT);
-      if (step[3]) begin
-        scaled_i <= clipped;
-        clip_i   <= clip;
-      end
-      if (step[4]) begin
-        result       <= {scaled_i, clipped};
-        result_clips <= {clip_i, clip};
-        result_valid <= sample_valid;
-      end
+    end else if (step[4]) begin
+      result       <= {scaled_i, clipped};
+      result_valid <= sample_valid;
     end
   end
 

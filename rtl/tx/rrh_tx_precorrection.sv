@@ -38,13 +38,13 @@ module rrh_tx_precorrection
   tx_settings_t sample_settings;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sample          <= '0;
-      sample_valid    <= 1'b0;
-      sample_settings <= TX_SETTINGS_RESET;
-    end else if (grid.strobe) begin
+    if (rst)              sample_valid <= 1'b0;
+    else if (grid.strobe) sample_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid.strobe) begin
       sample          <= in_data;
-      sample_valid    <= in_valid;
       sample_settings <= settings;
     end
   end
@@ -111,22 +111,14 @@ module rrh_tx_precorrection
     // Sum with the offset and the rounding half, then round to 16 and to 12 bits
     assign top     = sum[35:16];
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        offset_held  <= '0;
-        held         <= '0;
-        sum          <= '0;
-        corrected[r] <= '0;
-        clip16[r]    <= 1'b0;
-      end else begin
-        if (step[0])      offset_held <= offset;
-        if (step[AT + 2]) held <= product + {{4{offset_held[15]}}, offset_held, 16'h8000};
-        if (step[AT + 3]) sum  <= held + product;
-        if (step[AT + 4]) begin
-          clip16[r]    <= !(&top[19:15] || !(|top[19:15]));
-          corrected[r] <= top[15:0];
-          if (!(&top[19:15] || !(|top[19:15]))) corrected[r] <= top[19] ? -16'sh8000 : 16'sh7FFF;
-        end
+    always_ff @(posedge clk) begin
+      if (step[0])      offset_held <= offset;
+      if (step[AT + 2]) held <= product + {{4{offset_held[15]}}, offset_held, 16'h8000};
+      if (step[AT + 3]) sum  <= held + product;
+      if (step[AT + 4]) begin
+        clip16[r]    <= !(&top[19:15] || !(|top[19:15]));
+        corrected[r] <= top[15:0];
+        if (!(&top[19:15] || !(|top[19:15]))) corrected[r] <= top[19] ? -16'sh8000 : 16'sh7FFF;
       end
     end
 
