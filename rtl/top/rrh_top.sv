@@ -5,7 +5,8 @@ module rrh_top
 #(
   parameter int unsigned FOLD         = FOLD_G8,  // 3 selects the 92.16 MHz dsp clock
   parameter int unsigned INPUT_DELAY  = 38,       // DELAYG steps on the sample bus inputs, from the receive budget
-  parameter int unsigned BUFFER_TAG_W = 12        // jitter buffer tag bits, fewer only to wrap the tag in simulation
+  parameter int unsigned BUFFER_TAG_W = 12,       // jitter buffer tag bits, fewer only to wrap the tag in simulation
+  parameter int unsigned CYCLES_PER_SECOND = 40_000_000   // ctl cycles in a master second, lowered only in simulation
 ) (
   // TCXO, PPS and DAC
   input  logic        tcxo_clk,
@@ -472,9 +473,10 @@ module rrh_top
   logic [1:0]  uplink_enable;
 
   rrh_timebase #(
-    .FOLD        (FOLD),
-    .TX_PIPELINE (TX_PIPELINE),
-    .GRID_COPIES (4)
+    .FOLD              (FOLD),
+    .TX_PIPELINE       (TX_PIPELINE),
+    .GRID_COPIES       (4),
+    .CYCLES_PER_SECOND (CYCLES_PER_SECOND)
   ) u_timebase (
     .ctl_clk       (ctl_clk),
     .ctl_rst       (ctl_rst),
