@@ -4,6 +4,7 @@
 import hashlib
 import math
 import pathlib
+import random
 import sys
 
 import numpy as np
@@ -12,6 +13,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 from rrh_model import frame as fr  # noqa: E402
+from rrh_model import timebase as tb  # noqa: E402
 from rrh_model import top  # noqa: E402
 from rrh_model.top import FRAME_GRID, FRAME_STAMPS, Run, Scenario  # noqa: E402
 
@@ -30,6 +32,7 @@ ENABLE_LATENCY = 3.0 * 30.72   # grid samples from the request's last byte until
 PINS_START = 2 * (FIRST_DL + top.DL_DELAY)
 
 RESET_BITS = {"dsp": 0, "eth_tx": 1, "sdram": 2, "trx_a": 3, "trx_b": 4, "eth_rx0": 5, "eth_rx1": 6}
+PULSED = ("eth_tx", "eth_rx0")   # RESET_CTRL bits that start a pulse of 1,024 ctl cycles
 RESET_CTRL, RESET_CMD, STREAM = 0x0003, 0x0004, 0x010F
 
 
@@ -310,6 +313,10 @@ def reset_alone(domain):
         scenario.raw.append(register_write(send, RESET_CMD, 1, "RESET_CMD ctl", optional=True))
         scenario.raw.append(register_write(send + 4 * FRAME_GRID, RESET_CMD, 1, "RESET_CMD repeat",
                                            flags=fr.FLAG_REPLAYED))
+    elif domain in PULSED:
+        # eth_tx and eth_rx0 release themselves, and a pulse of eth_tx may lose the response
+        scenario.raw.append(register_write(send, RESET_CTRL, 1 << RESET_BITS[domain], f"RESET_CTRL {domain} pulse",
+                                           optional=domain == "eth_tx"))
     else:
         bit = 1 << RESET_BITS[domain]
         scenario.raw.append(register_write(send, RESET_CTRL, bit, f"RESET_CTRL {domain} hold"))
@@ -318,6 +325,90 @@ def reset_alone(domain):
     scenario.needs.append(f"the checks after the {domain} reset (recovery, the first transfer after release, the "
                           "other domains undisturbed) need the control unit's response times and are not written")
     return scenario
+
+
+# Time tests
+# They run in a build whose master second is SECOND_CYCLES ctl cycles. The loop acts once a second on
+# errors in whole ctl cycles, and the model's TCXO moves the phase by its frequency error times
+# 40,000,000 cycles a second, so errors, codes, states and rates are those of full seconds.
+SECOND_CYCLES = 5000
+FIRST_READ = 6                 # first second whose reads come after the control path is up
+STATE_CODE = {tb.FREE: 0, tb.LOCKING: 1, tb.LOCKED: 2, tb.HOLDOVER: 3, tb.PULL_IN: 4}
+
+
+class LoopRun:
+    """Seconds of the discipline loop from the PPS edge that steps the time, with the model's TCXO."""
+
+    def __init__(self, name, note, offset, slew=tb.SLEW, seed=1):
+        self.name = name
+        self.notes = [note]
+        self.slew = slew
+        self.loop = tb.Discipline(slew=slew)
+        self.oscillator = tb.Oscillator(offset)
+        self.rng = random.Random(seed)
+        self.rows = []
+        self.reads = []
+        self.loop.pps(0, streaming=False)
+        self._close(0)
+
+    def _close(self, error):
+        self.rows.append((error, STATE_CODE[self.loop.mode], self.loop.code, len(self.loop.run)))
+        self.oscillator.second(self.loop.code)
+
+    def seconds(self, count, pps=True, jump=0.0, offset=None, read=False):
+        if offset is not None:
+            self.oscillator.offset = offset
+        self.oscillator.error += jump
+        for _ in range(count):
+            error = round(self.oscillator.error) + self.rng.randint(-1, 1) if pps else None
+            self.loop.pps(error)
+            self._close(error)
+            if read:
+                self.reads.append(len(self.rows) - 1)
+        return self
+
+    def lines(self):
+        if min(self.reads) < FIRST_READ:
+            raise top.ScenarioError(f"{self.name}: a read in second {min(self.reads)}, before the control path is up")
+        lines = [f"# {self.name}: {note}" for note in self.notes]
+        lines += [f"second {SECOND_CYCLES}", f"slew {self.slew}", f"window {tb.WINDOW}"]
+        for second, (error, state, code, agreeing) in enumerate(self.rows):
+            lines.append(f"pps {second} {int(error is not None)} {error or 0} {state} {code} 1 {agreeing}")
+        lines += [f"read {second}" for second in self.reads]
+        return lines
+
+
+def time_pps_lock():
+    run = LoopRun("time_pps_lock", "the PPS steps the time and stays in the window, the loop locks at the eighth "
+                  "edge", 0.01e-6)
+    run.seconds(FIRST_READ - 1).seconds(5, read=True)
+    assert run.loop.mode == tb.LOCKED
+    return run
+
+
+def time_holdover():
+    run = LoopRun("time_holdover", "lock, three seconds without PPS, then the edges return in the window",
+                  0.01e-6, seed=2)
+    run.seconds(7).seconds(2, read=True)
+    run.seconds(3, pps=False, offset=0.03e-6, read=True)
+    assert run.loop.mode == tb.HOLDOVER
+    run.seconds(2, read=True)
+    assert run.loop.mode == tb.LOCKING
+    return run
+
+
+def time_reacquire():
+    run = LoopRun("time_reacquire", "two seconds without PPS, then edges 20 cycles away that drift 1.8 cycles a "
+                  "second, and LOOP_SLEW 1,640 pulls the phase in at 10 cycles a second", 0.01e-6, slew=1640, seed=3)
+    run.seconds(2).seconds(2, pps=False)
+    run.seconds(1, jump=20.0, offset=0.045e-6).seconds(7, read=True)
+    assert run.loop.mode == tb.PULL_IN
+    run.seconds(5, read=True)
+    assert run.loop.mode == tb.LOCKING
+    return run
+
+
+TIME_TESTS = [time_pps_lock, time_holdover, time_reacquire]
 
 
 TESTS = [stream_all_channels, lambda: clock_stop(0), lambda: clock_stop(1), jitter_buffer_tag_wrap, slot_phases,
@@ -495,6 +586,26 @@ receive side, so its leads and slots trail the uplink flags by one frame. A
 transmit drop sends the first slot of the frame twice, the first copy still at
 the old lead, and a transmit repeat skips the last slot of the frame before.
 
+time.txt, in the folders of the time tests, which take their traffic from stream_all_channels:
+  second C                       the master second of the build that the test needs, in ctl cycles
+  slew S                         LOOP_SLEW that the test writes before its first read
+  window W                       PPS_WINDOW, left at its reset value
+  pps K PRESENT ERROR STATE CODE SENT AGREEING
+                                 second K after the edge that steps the time: a PPS edge ERROR ctl
+                                 cycles from the start of the second when PRESENT is 1; the loop's
+                                 TIME_STATUS state and agreeing count after it, and the DAC code it
+                                 sends in that second when SENT is 1
+  read K                         the test reads the time registers in the middle of second K
+
+The time tests need a build whose master second is C ctl cycles (the time base's CYCLES_PER_SECOND)
+instead of 40,000,000. Only the length of a second is scaled. The loop runs once a second on errors in
+whole ctl cycles, and the model's TCXO moves the PPS phase by its frequency error times 40,000,000
+cycles a second, so the errors, DAC codes, states, gains, window, agreement and slew are those of full
+seconds. What follows the length of a second is scaled with it: the PPS edges are C cycles apart, a
+second without an edge is found C / 2 cycles after its start, and HOLDOVER_SECONDS counts short
+seconds. The PPS pulse (200 ns), the DAC's SCLK and the loop's 24-cycle computation keep their real
+times.
+
 The pools, shared by every test, hold one line a stamp or slot: I and Q of the first channel, then of
 the second, 12 bits each. dl_pool.hex holds 240-line downlink payloads,
 rx_stimulus.hex the 480 port samples that each transceiver repeats (port 0,
@@ -520,12 +631,20 @@ def main(argv):
     (CASES / "tx_pool.hex").write_text(header + tx_pool.text())
     (CASES / "dl_pool.hex").write_text(header + dl_pool.text())
     (CASES / "raw.hex").write_text(header + "".join(f"{b:02x}\n" for b in b"".join(raw)))
+    header_text = header.replace("//", "#")
+    for make in TIME_TESTS:
+        run = make()
+        (CASES / run.name).mkdir(parents=True, exist_ok=True)
+        (CASES / run.name / "time.txt").write_text(header_text + "\n".join(run.lines()) + "\n")
+        names.append(run.name)
+        print(f"{run.name}: {len(run.rows)} seconds of {SECOND_CYCLES} ctl cycles, reads in seconds {run.reads}",
+              flush=True)
     stimulus = Pool()
     for port in (0, 1):
         (i0, q0), (i1, q1) = top.rx_stimulus(port)
         stimulus.add(np.array([[i0, q0], [i1, q1]]))
     (CASES / "rx_stimulus.hex").write_text(header + stimulus.text())
-    (CASES / "tests.txt").write_text(header.replace("//", "#") + "".join(f"{n}\n" for n in names))
+    (CASES / "tests.txt").write_text(header_text + "".join(f"{n}\n" for n in names))
     (CASES / "README").write_text(README)
 
 

@@ -54,16 +54,28 @@ def find_units(tb_dir):
     return units
 
 
-def file_list(unit, tb_dir):
-    """Sources and options from files.f, with the testbench itself appended when it is not listed."""
-    listing = pathlib.Path(tb_dir) / unit / "files.f"
+def read_list(listing):
+    """Entries of a file list, with every list that it names after -f read in its place."""
     if not listing.is_file():
         raise FileNotFoundError(f"{listing} is missing")
-    entries = []
+    words = []
     for line in listing.read_text().splitlines():
         line = re.sub(r"//.*|#.*", "", line).strip()
         if line:
-            entries += [os.path.expandvars(e) for e in shlex.split(line)]
+            words += [os.path.expandvars(e) for e in shlex.split(line)]
+    entries = []
+    while words:
+        word = words.pop(0)
+        if word == "-f" and words:
+            entries += read_list(pathlib.Path(words.pop(0)))
+        else:
+            entries.append(word)
+    return entries
+
+
+def file_list(unit, tb_dir):
+    """Sources and options from files.f, with the testbench itself appended when it is not listed."""
+    entries = read_list(pathlib.Path(tb_dir) / unit / "files.f")
     testbench = str(pathlib.Path(tb_dir) / unit / f"tb_{unit}.sv")
     sources = [e for e in entries if not e.startswith(("-", "+"))]
     if testbench not in sources:

@@ -46,7 +46,14 @@ def test_top_vectors_stay_small_and_say_they_are_generated():
     names = [n for n in (CASES / "tests.txt").read_text().splitlines() if n and not n.startswith("#")]
     assert len(names) == len(set(names)) and names
     for name in names:
-        assert (CASES / name / "scenario.txt").is_file() and (CASES / name / "expected.txt").is_file()
+        stream = (CASES / name / "scenario.txt").is_file() and (CASES / name / "expected.txt").is_file()
+        assert stream or (CASES / name / "time.txt").is_file(), name
+
+
+def stream_tests():
+    """Listed tests that carry a stream scenario, leaving out the time base tests."""
+    names = [n for n in (CASES / "tests.txt").read_text().splitlines() if n and not n.startswith("#")]
+    return [n for n in names if (CASES / n / "expected.txt").is_file()]
 
 
 def read_expected(folder):
@@ -69,9 +76,8 @@ def lead_in_force(leads, slot):
 
 def test_transmit_follows_receive_one_frame_late():
     frame = 480
-    names = [n for n in (CASES / "tests.txt").read_text().splitlines() if n and not n.startswith("#")]
     slips = restarts = 0
-    for name in names:
+    for name in stream_tests():
         flags, leads, spans = read_expected(CASES / name)
         for port in (0, 1):
 

@@ -18,6 +18,8 @@ rtl/sport/rrh_sport_pkg.sv
 -y rtl/time
 -y rtl/snap
 tb/common/tb_dsp.vlt
+tb/common/tb_spi_device.sv
+tb/common/tb_mdio_phy.sv
 tb/top/tb_top_pkg.sv
 tb/top/tb_top_trx.sv
 tb/top/tb_top_phy.sv

@@ -4,7 +4,9 @@ module tb_top
   import tb_top_pkg::*;
 #(
   parameter int unsigned FOLD         = 4,
-  parameter int unsigned BUFFER_TAG_W = 12   // 1 or 2 lets jitter_buffer_tag_wrap wrap the tag in a short run
+  parameter int unsigned BUFFER_TAG_W = 12,  // 1 or 2 lets jitter_buffer_tag_wrap wrap the tag in a short run
+  parameter string       UNIT         = "top",
+  parameter string       TESTS        = ""   // tests of this build, else tests.txt and the bench's own
 );
 
   localparam int PPS_CYCLE   = 625;        // ctl cycle of the PPS edge, a multiple of the 125-cycle tick
@@ -23,16 +25,27 @@ module tb_top
   logic [3:0]  eth1_rxd, eth1_txd;
   wire         mdio;
   wire  [31:0] sdram_dq;
-  logic        a_spi_clk, a_spi_cs_n, a_spi_mosi;
+  logic        a_spi_clk, a_spi_cs_n, a_spi_mosi, a_spi_miso;
+  logic        b_spi_clk, b_spi_cs_n, b_spi_mosi, b_spi_miso;
+  logic        dac_sclk, dac_cs_n, dac_mosi, mdc;
 
   pullup (mdio);
 
+  // Take the synthesized netlist when RRH_NETLIST is defined
+  // The netlist has the default parameters built in, and the dsp clock is
+  // probed by the flat name that it keeps.
+`ifdef RRH_NETLIST
+  `define TB_TOP_DSP_CLK dut.dsp_clk
+  rrh_top dut (
+`else
+  `define TB_TOP_DSP_CLK dut.u_clocks.dsp_clk
   rrh_top #(.FOLD(FOLD), .BUFFER_TAG_W(BUFFER_TAG_W)) dut (
+`endif
     .tcxo_clk     (tcxo_clk),
     .pps          (pps),
-    .dac_sclk     (),
-    .dac_cs_n     (),
-    .dac_mosi     (),
+    .dac_sclk     (dac_sclk),
+    .dac_cs_n     (dac_cs_n),
+    .dac_mosi     (dac_mosi),
     .a_data_clk   (a_data_clk),
     .a_rx_frame   (a_rx_frame),
     .a_rx_d       (a_rx_d),
@@ -42,7 +55,7 @@ module tb_top
     .a_spi_clk    (a_spi_clk),
     .a_spi_cs_n   (a_spi_cs_n),
     .a_spi_mosi   (a_spi_mosi),
-    .a_spi_miso   (1'b1),
+    .a_spi_miso   (a_spi_miso),
     .a_reset_n    (),
     .b_data_clk   (b_data_clk),
     .b_rx_frame   (b_rx_frame),
@@ -50,10 +63,10 @@ module tb_top
     .b_fb_clk     (b_fb_clk),
     .b_tx_frame   (b_tx_frame),
     .b_tx_d       (b_tx_d),
-    .b_spi_clk    (),
-    .b_spi_cs_n   (),
-    .b_spi_mosi   (),
-    .b_spi_miso   (1'b1),
+    .b_spi_clk    (b_spi_clk),
+    .b_spi_cs_n   (b_spi_cs_n),
+    .b_spi_mosi   (b_spi_mosi),
+    .b_spi_miso   (b_spi_miso),
     .b_reset_n    (),
     .eth0_rxc     (eth0_rxc),
     .eth0_rx_ctl  (eth0_rx_ctl),
@@ -71,7 +84,7 @@ module tb_top
     .eth1_txd     (eth1_txd),
     .eth1_reset_n (),
     .eth1_int_n   (1'b1),
-    .mdc          (),
+    .mdc          (mdc),
     .mdio         (mdio),
     .sdram_clk    (),
     .sdram_cke    (),
@@ -141,38 +154,37 @@ module tb_top
     end
   end
 
-  // Collect the words sent on transceiver A's SPI
-  int          spi_transfers;
-  int          spi_bits [$];
-  logic [31:0] spi_words [$];
-  logic [31:0] spi_word;
-  int          spi_count;
+  // Serial devices
+  tb_spi_device #(.NAME("SPI A")) u_spi_a (
+    .sclk (a_spi_clk),
+    .cs_n (a_spi_cs_n),
+    .mosi (a_spi_mosi),
+    .miso (a_spi_miso)
+  );
 
-  bit          spi_selected;
+  tb_spi_device #(.NAME("SPI B")) u_spi_b (
+    .sclk (b_spi_clk),
+    .cs_n (b_spi_cs_n),
+    .mosi (b_spi_mosi),
+    .miso (b_spi_miso)
+  );
 
-  always @(a_spi_cs_n) begin
-    if (time_ready && a_spi_cs_n === 1'b0) begin
-      spi_selected = 1'b1;
-      spi_word     = '0;
-      spi_count    = 0;
-    end
-  end
+  tb_spi_device #(.NAME("DAC")) u_dac (
+    .sclk (dac_sclk),
+    .cs_n (dac_cs_n),
+    .mosi (dac_mosi),
+    .miso ()
+  );
 
-  always @(posedge a_spi_clk) begin
-    if (time_ready && a_spi_cs_n === 1'b0) begin
-      spi_word = {spi_word[30:0], a_spi_mosi};
-      spi_count++;
-    end
-  end
+  tb_mdio_phy #(.NAME("PHY 1"), .ADDRESS(5'd1)) u_mdio_1 (
+    .mdc  (mdc),
+    .mdio (mdio)
+  );
 
-  always @(a_spi_cs_n) begin
-    if (time_ready && a_spi_cs_n === 1'b1 && spi_selected) begin
-      spi_selected = 1'b0;
-      spi_transfers++;
-      spi_words.push_back(spi_word);
-      spi_bits.push_back(spi_count);
-    end
-  end
+  tb_mdio_phy #(.NAME("PHY 2"), .ADDRESS(5'd2)) u_mdio_2 (
+    .mdc  (mdc),
+    .mdio (mdio)
+  );
 
   string  cases, logs;
   real    dsp_ps, ctl_ps, first_dsp_ps;
@@ -194,6 +206,11 @@ module tb_top
     names.push_back("slip_opposite_sides");
     names.push_back("slot_reset_step_edge");
     names.push_back("clock_stop_150ns");
+    names.push_back("reset_eth_tx_control");
+    names.push_back("serial_spi");
+    names.push_back("serial_mdio");
+    names.push_back("serial_dac");
+    names.push_back("serial_dac_frame");
   endfunction
 
   function automatic bit bench_made(string name);
@@ -231,17 +248,31 @@ module tb_top
       void'($system({"rm -f ", where}));
       logs = logs.substr(0, logs.len() - 2);
     end
-    fd = $fopen({cases, "/tests.txt"}, "r");
-    if (fd == 0) begin
-      $display("TB top: 0 passed, 1 failed (no %s/tests.txt)", cases);
-      $fatal(1);
+
+    // Take the build's own list, or every generated test and the bench's own
+    if (TESTS != "") begin
+      split_words(TESTS, names);
+    end else begin
+      fd = $fopen({cases, "/tests.txt"}, "r");
+      if (fd == 0) begin
+        $display("TB %s: 0 passed, 1 failed (no %s/tests.txt)", UNIT, cases);
+        $fatal(1);
+      end
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+        if (line.len() > 0 && line[0] != "#") names.push_back(line);
+      end
+      $fclose(fd);
+      bench_tests(names);
     end
-    while ($fgets(line, fd) > 0) begin
-      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
-      if (line.len() > 0 && line[0] != "#") names.push_back(line);
+
+    // A full wrap of a production-width tag takes 2^25 stamps, so that test runs in the top_tag build
+    for (int n = names.size() - 1; n >= 0; n--) begin
+      if (names[n] == "jitter_buffer_tag_wrap" && BUFFER_TAG_W > 2) begin
+        $display("tb_top: jitter_buffer_tag_wrap runs in the top_tag build, whose BUFFER_TAG_W is 1");
+        names.delete(n);
+      end
     end
-    $fclose(fd);
-    bench_tests(names);
     list = "";
     foreach (names[n]) list = {list, " ", names[n]};
     $display("tb_top: %0d tests, %0d at a time, logs in %s", names.size(), jobs, logs);
@@ -276,23 +307,37 @@ module tb_top
       else failed++;
       $display("%-32s %s simulated, %s ms wall", names[n], simulated, wall);
     end
-    $display("TB top: %0d passed, %0d failed", passed, failed);
+    $display("TB %s: %0d passed, %0d failed", UNIT, passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
   endtask
 
+  function automatic void split_words(string text, ref string names [$]);
+    string word;
+
+    word = "";
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text[n] == " ") begin
+        if (word != "") names.push_back(word);
+        word = "";
+      end else begin
+        word = {word, text.substr(n, n)};
+      end
+    end
+  endfunction
+
   // One test
   task automatic run_one();
-    real nominal_ps, drift_ppm, pps_ps, force_ps;
+    real nominal_ps, drift_ppm, force_ps;
     string folder;
 
-    folder = {cases, "/", bench_made(test_name) ? BASE : test_name};
+    folder = {cases, "/", bench_made(test_name) || timed(test_name) ? BASE : test_name};
     $display("tb_top.%s: %s", test_name, folder);
 
     // Take the time base from the behavioral dsp clock, so that every bench clock is frequency-locked to it
-    @(posedge dut.u_clocks.dsp_clk);
+    @(posedge `TB_TOP_DSP_CLK);
     first_dsp_ps = $realtime;
-    @(posedge dut.u_clocks.dsp_clk);
+    @(posedge `TB_TOP_DSP_CLK);
     dsp_ps     = $realtime - first_dsp_ps;
     nominal_ps = 1.0e6 / (FOLD == 3 ? 92.16 : 122.88);
     drift_ppm  = (nominal_ps - dsp_ps) / nominal_ps * 1.0e6;
@@ -309,12 +354,26 @@ module tb_top
     $readmemh({cases, "/raw.hex"}, raw);
     load_scenario(folder);
     load_expected(folder);
+    if (timed(test_name)) load_time({cases, "/", test_name, "/time.txt"});
     if (end_ps <= 0.0) fail("scenario has no end");
-    setup_test();
 
     // The PPS falls in ctl cycle PPS_CYCLE, so that every tick edge sits half a dsp cycle before a dsp edge
     pps_ps = $realtime + dsp_ps / 2.0 + (PPS_CYCLE + 0.5) * ctl_ps;
+    setup_test();
+
+    // A time test needs the master second of its plan
+    if (timed(test_name) && dut_second() != second_cycles) begin
+      needs.push_back($sformatf("the test needs a master second of %0d ctl cycles, and the time base of this build counts %0d; rrh_top passes no CYCLES_PER_SECOND to rrh_timebase, so no build of the top level has a shorter second", second_cycles, dut_second()));
+      verdict();
+      return;
+    end
+
     for (int d = 0; d < DOMAINS; d++) if (domain_resets[d] === 1'b1) reset_rise[d].push_back($realtime);
+    u_spi_a.ctl_ps  = ctl_ps;
+    u_spi_b.ctl_ps  = ctl_ps;
+    u_dac.ctl_ps    = ctl_ps;
+    u_mdio_1.ctl_ps = ctl_ps;
+    u_mdio_2.ctl_ps = ctl_ps;
     time_ready = 1'b1;
     fork
       run_test();
@@ -323,8 +382,10 @@ module tb_top
         tcxo_clk = ~tcxo_clk;
         tcxo_edges++;
       end
-      begin
-        #(to_ps(pps_ps) - $time);
+      // The first edge steps the time, and a time test's plan adds one a second
+      for (int k = 0; k < (time_plan.size() == 0 ? 1 : time_plan.size()); k++) begin
+        if (k > 0 && !time_plan[k].present) continue;
+        #(to_ps(edge_ps(k)) - $time);
         pps = 1'b1;
         #(200ns);
         pps = 1'b0;
@@ -333,7 +394,10 @@ module tb_top
         foreach (sends[0][n])
           if (sends[0][n].label == "STREAM_write") force_ps = sends[0][n].send_ps + 5.0e6;
         #(to_ps(force_ps) - $time);
+        // The flat netlist has no u_timebase scope, so only the verdict fails there
+`ifndef RRH_NETLIST
         force dut.u_timebase.uplink_enable = 2'b11;
+`endif
         fail("diagnostic run: STREAM forced inside the DUT, the verdict does not count");
       end
       forever begin
@@ -355,9 +419,13 @@ module tb_top
     u_phy_0.finish();
     u_phy_1.finish();
     $display("simulated %0.3f ms", $realtime / 1.0e9);
+    verdict();
+  endtask
+
+  task automatic verdict();
     if (errors == 0 && needs.size() == 0) begin
       $display("TEST tb_top.%s: PASS", test_name);
-      $display("TB top: 1 passed, 0 failed");
+      $display("TB %s: 1 passed, 0 failed", UNIT);
       // Leave the task here, because Verilator carries on past $finish
       // until the current process suspends.
       $finish;
@@ -368,10 +436,30 @@ module tb_top
       $display("TEST tb_top.%s: FAIL %s (%0d failures)", test_name, first_error, errors);
     else
       $display("TEST tb_top.%s: FAIL cannot run: %s", test_name, needs[0]);
-    $display("TB top: 0 passed, 1 failed");
+    $display("TB %s: 0 passed, 1 failed", UNIT);
     $fatal(1);
   endtask
 
+
+  // Time tests take the traffic of the base scenario and a plan of PPS edges
+  real pps_ps;
+
+  function automatic bit timed(string name);
+    return name.len() > 5 && name.substr(0, 4) == "time_";
+  endfunction
+
+  function automatic int unsigned dut_second();
+`ifdef RRH_NETLIST
+    return 40_000_000;
+`else
+    return dut.u_timebase.CYCLES_PER_SECOND;
+`endif
+  endfunction
+
+  function automatic real edge_ps(int second);
+    if (second == 0 || time_plan.size() == 0) return pps_ps;
+    return pps_ps + (real'(second) * real'(second_cycles) + real'(time_plan[second].error)) * ctl_ps;
+  endfunction
 
   // Plan of the running test
   localparam longint SAME_FROM   = 12960;  // settings_while_streaming: downlink stamps with the same samples on every channel
@@ -381,6 +469,8 @@ module tb_top
   localparam longint SEND_AHEAD  = 300;    // stamps between a downlink frame's send time and its first stamp
   localparam real    MARGIN_PS   = 0.3e6;  // uncertainty of a request's arrival against the ctl reset
   localparam real    HOLD_PS     = 0.3e6;  // the request FIFO's write side stays held this long after the ctl reset
+  localparam real    PULSE_CYCLES   = 1024.0; // ctl cycles of an eth_tx or eth_rx0 reset written in RESET_CTRL
+  localparam real    PULSE_SLACK_PS = 1.0e6;  // release synchronizer and crossing handshake after the pulse
   real    traffic_ps;      // resets from here on are the test's own
   bit     pins_follow [2]; // the model's pins go on past the scenario's checks, under the reset rules
   bit     uplink_follow;   // the steady uplink frame goes on past the scenario's checks, under the reset rules
@@ -404,8 +494,14 @@ module tb_top
                           R_RX_GOOD = 16'h0C80, R_ACCEPTED = 16'h0C84, R_RX_CTL_DROP = 16'h0C87,
                           R_RX_CLEAR = 16'h0CBF, R_MAC_SOURCE_LO = 16'h0CC1, R_MAC_PEER_HI = 16'h0CC2,
                           R_READ_OFFSET = 16'h0E80, R_READ_LENGTH = 16'h0E81, R_READ_CMD = 16'h0E82,
-                          R_READ_STATUS = 16'h0E83, R_SPI_A_TX = 16'h0F01,
-                          R_SPI_A_RX = 16'h0F02, R_SPI_A_CMD = 16'h0F03, R_SPI_A_STATUS = 16'h0F04;
+                          R_READ_STATUS = 16'h0E83, R_SPI_A_CTRL = 16'h0F00, R_SPI_A_TX = 16'h0F01,
+                          R_SPI_A_RX = 16'h0F02, R_SPI_A_CMD = 16'h0F03, R_SPI_A_STATUS = 16'h0F04,
+                          R_DAC_CTRL = 16'h0F20, R_DAC_STATUS = 16'h0F21, R_MDIO_CTRL = 16'h0F30,
+                          R_MDIO_ADDR = 16'h0F31, R_MDIO_WDATA = 16'h0F32, R_MDIO_CMD = 16'h0F33,
+                          R_MDIO_STATUS = 16'h0F34, R_LOOP_CTRL = 16'h0100, R_TIME_STATUS = 16'h0105,
+                          R_PPS_ERROR = 16'h0106, R_PPS_COUNT = 16'h0107, R_DAC_CODE = 16'h010A,
+                          R_DAC_MANUAL = 16'h010B, R_HOLDOVER_SECONDS = 16'h010C, R_LOOP_SLEW = 16'h010E;
+  localparam logic [15:0] SPI_B = 16'h0010;   // transceiver B's master, 16 registers on
   localparam logic [15:0] PORT_B = 16'h0100;   // the second sample port and fronthaul port, one block on
   localparam logic [31:0] RX_GAIN_RESET = 32'h0010_0800;
 
@@ -750,16 +846,25 @@ module tb_top
       uplink_follow = 1'b1;
       next_number   = test_name == "reset_ctl_alone" ? 3 : 4;
     end
+    if (timed(test_name)) begin
+      for (int p = 0; p < 2; p++) uplink_last[p] = 0;
+      uplink_headers = 1'b1;
+      end_ps         = edge_ps(time_plan.size() - 1) + 0.75 * real'(second_cycles) * ctl_ps;
+    end
     case (test_name)
-      "reset_eth_rx0_alone": begin
-        // A request reaching port 0 while eth_rx0 is held is never received
-        foreach (sends[0][n]) if (sends[0][n].label == "RESET_CTRL_eth_rx0_release") sends[0][n].request = FORBIDDEN;
-        needs.push_back("the release and the first access after the eth_rx0 reset cannot reach the control unit, because a hold of eth_rx0 written over the fronthaul lasts until power-up (Interface document, Global (0x00), RESET_CTRL); the scenario must hold and release eth_rx0 in one request");
+      "reset_eth_tx_control": begin
+        clip(0, 29000.0);
+        clip(1, 29000.0);
+        next_number = 2;
+      end
+      "serial_spi", "serial_mdio", "serial_dac", "serial_dac_frame": begin
+        pins_follow   = '{1'b1, 1'b1};
+        uplink_follow = 1'b1;
       end
       "jitter_buffer_tag_wrap": begin
         answer_need("a full tag wrap takes");
         if (BUFFER_TAG_W > 2) begin
-          needs.push_back($sformatf("a full tag wrap takes 2^%0d stamps at the tag width of %0d bits; the wrap runs when the bench is built with BUFFER_TAG_W 1 or 2 (verilator -GBUFFER_TAG_W=1), which the one build of the top bench does not do", 13 + BUFFER_TAG_W, BUFFER_TAG_W));
+          needs.push_back($sformatf("a full tag wrap takes 2^%0d stamps at the tag width of %0d bits; the wrap runs in the top_tag build, whose BUFFER_TAG_W is 1", 13 + BUFFER_TAG_W, BUFFER_TAG_W));
         end else begin
           real period;
 
@@ -786,7 +891,7 @@ module tb_top
         clip(0, 22000.0);
         clip(1, 22000.0);
         uplink_headers = 1'b1;
-        end_ps         = slot_ps(30000.0);
+        end_ps         = slot_ps(31000.0);
       end
       "bridge_clock_stopped": begin
         clip(1, 22600.0);
@@ -847,6 +952,7 @@ module tb_top
 
   // The test's own process, from the moment the clocks start
   task automatic run_test();
+    if (timed(test_name)) test_time();
     case (test_name)
       "reset_ctl_alone":          test_reset_ctl();
       "reset_dsp_alone", "reset_eth_tx_alone", "reset_sdram_alone", "reset_trx_a_alone", "reset_trx_b_alone",
@@ -855,8 +961,14 @@ module tb_top
 
         domain = D_DSP;
         for (int d = D_DSP; d <= D_ETH_RX1; d++) if (test_name == {"reset_", domain_name(d), "_alone"}) domain = d;
-        test_reset_probe(domain);
+        if (domain == D_ETH_TX || domain == D_ETH_RX0) test_reset_pulse(domain);
+        else test_reset_probe(domain);
       end
+      "reset_eth_tx_control":     test_reset_eth_tx_control();
+      "serial_spi":               test_serial_spi();
+      "serial_mdio":              test_serial_mdio();
+      "serial_dac":               test_serial_dac();
+      "serial_dac_frame":         test_serial_dac_frame();
       "latency_after_resets":     test_latency();
       "jitter_buffer_tag_wrap":   if (BUFFER_TAG_W <= 2) test_tag_wrap();
       "bridge_in_reset":          test_bridge_in_reset();
@@ -880,7 +992,7 @@ module tb_top
   // Reset tests: the same domain reset again inside one request, with accesses before, during and after it
   task automatic test_reset_probe(int domain);
     entry_t      list [$];
-    int          request, release_at, during, policy;
+    int          request, release_at, during;
     logic [15:0] address;
     logic [31:0] before_value, before_mask, value, mask;
     bit          bridged;
@@ -891,11 +1003,9 @@ module tb_top
     mask        = '1;
     case (domain)
       D_DSP:     begin address = R_RX_GAIN;              value = RX_GAIN_RESET;  before_mask = '0; end
-      D_ETH_TX:  begin address = R_MAC_SOURCE_LO;        value = 32'h5248_0000;  end
       D_SDRAM:   begin address = R_READ_STATUS;          value = 32'h0;          before_mask = 32'hFFFF_FFF7; end
       D_TRX_A:   begin address = R_LEAD;                 value = 32'(leads[0][leads[0].size() - 1].lead) & 32'hFF; end
       D_TRX_B:   begin address = R_LEAD | PORT_B;        value = 32'(leads[1][leads[1].size() - 1].lead) & 32'hFF; end
-      D_ETH_RX0: begin address = R_RX_GOOD;              value = 32'h0;          before_mask = '0; mask = '0; end
       default:   begin address = R_RX_GOOD | PORT_B;     value = 32'h0;          before_mask = '0; mask = '0; end
     endcase
     before_value = value;
@@ -911,15 +1021,9 @@ module tb_top
     list.push_back(write_of(R_RESET_CTRL, 32'h0));
     repeat (24) list.push_back(read_of(address));
 
-    // A request on port 0 after the scenario's eth_rx0 hold reaches nothing
-    policy = domain == D_ETH_RX0 ? ANSWER_NONE : ANSWER_DUE;
     wait_slot(29000.0);
     if (domain == D_ETH_RX1) u_phy_1.hold_for_release = 1'b1;
-    ask(request, 1, number(), list, 29000.0, policy, what);
-    if (domain == D_ETH_RX0) begin
-      note("the scenario's eth_rx0 hold keeps port 0 from receiving, so this request must stay unanswered");
-      return;
-    end
+    ask(request, 1, number(), list, 29000.0, ANSWER_DUE, what);
 
     expect_reply(request, 8'h00, list.size());
     expect_entry(request, 0, 8'd0, before_value, before_mask);
@@ -953,6 +1057,568 @@ module tb_top
       end
     end
   endtask
+
+  // eth_tx and eth_rx0: writing the bit starts a pulse of 1,024 ctl cycles once the response is stored and sent
+  task automatic wait_wire(int request);
+    while (!request_end_ps.exists(request)) #(100ns);
+  endtask
+
+  // Wait for a reset of the domain to start, then for its end, or for a pulse's length if it holds
+  task automatic wait_reset(int domain, bit to_end);
+    real limit;
+
+    limit = $realtime + 60.0e6;
+    while (domain_resets[domain] !== 1'b1 && $realtime < limit) #(100ns);
+    if (!to_end) return;
+    limit = $realtime + PULSE_CYCLES * ctl_ps + PULSE_SLACK_PS;
+    while (domain_resets[domain] === 1'b1 && $realtime < limit) #(100ns);
+  endtask
+
+  task automatic wait_reply(int request, real limit_us);
+    real limit;
+
+    limit = $realtime + limit_us * 1.0e6;
+    while (!answered(request) && $realtime < limit) begin
+      if (end_ps < $realtime + 5.0e6) end_ps = $realtime + 5.0e6;
+      #(1us);
+    end
+  endtask
+
+  // Check the pulse that a request started
+  function automatic void check_pulse(int domain, int request, string what);
+    real rise, fall;
+
+    if (!reset_span(domain, request_start_ps[request], rise, fall)) begin
+      fail($sformatf("%s: no %s reset after the request", what, domain_name(domain)));
+      return;
+    end
+    note($sformatf("%s: %s reset from %0.3f to %0.3f us, %0.1f ctl cycles", what, domain_name(domain), rise / 1.0e6,
+                   fall / 1.0e6, (fall - rise) / ctl_ps));
+    if (rise < request_end_ps[request])
+      fail($sformatf("%s: the %s reset starts %0.3f us before the request has arrived", what, domain_name(domain),
+                     (request_end_ps[request] - rise) / 1.0e6));
+    if (answered(request) && rise < slot_ps(2.0 * real'(reply_time[request])))
+      fail($sformatf("%s: the %s reset starts before the response is stored", what, domain_name(domain)));
+    if (fall - rise < (PULSE_CYCLES - 2.0) * ctl_ps || fall - rise > PULSE_CYCLES * ctl_ps + PULSE_SLACK_PS)
+      fail($sformatf("%s: the %s reset lasts %0.1f ctl cycles, expected %0.0f", what, domain_name(domain),
+                     (fall - rise) / ctl_ps, PULSE_CYCLES));
+  endfunction
+
+  function automatic int resets_after(int domain, real from_ps);
+    int count;
+
+    count = 0;
+    foreach (reset_rise[domain][n]) if (reset_rise[domain][n] >= from_ps) count++;
+    return count;
+  endfunction
+
+  // Reset tests of eth_tx and eth_rx0: accesses before the pulse, the release and the first accesses after it
+  localparam logic [15:0] R_TX_RSP_SENT = 16'h0CC5;
+
+  task automatic test_reset_pulse(int domain);
+    entry_t      list [$];
+    int          request, after;
+    logic [15:0] address;
+    logic [31:0] value, mask;
+    real         start_ps;
+    string       what;
+
+    address = domain == D_ETH_TX ? R_MAC_SOURCE_LO : R_RX_GOOD;
+    value   = domain == D_ETH_TX ? 32'h5248_0000 : 32'h0;
+    mask    = domain == D_ETH_TX ? '1 : '0;
+    what    = $sformatf("%s pulse", domain_name(domain));
+
+    // Every entry of the writing request runs before the pulse
+    list.push_back(read_of(address));
+    list.push_back(write_of(R_RESET_CTRL, 32'(1) << domain));
+    repeat (4) list.push_back(read_of(address));
+    wait_slot(29000.0);
+    start_ps = $realtime;
+    request  = control(1, number(), list, $realtime, domain == D_ETH_TX ? ANSWER_MAY : ANSWER_DUE, what);
+    expect_reply(request, 8'h00, list.size());
+    for (int n = 0; n < list.size(); n++)
+      expect_entry(request, n, 8'd0, n == 1 ? 32'(1) << domain : value, n == 1 ? '1 : mask);
+
+    // The PHY model holds the next frames until eth_rx0 is released and starts one on the first RXC edge
+    wait_wire(request);
+    if (domain == D_ETH_RX0) u_phy_0.hold_for_release = 1'b1;
+    list.delete();
+    list.push_back(read_of(R_RESET_CTRL));
+    list.push_back(read_of(R_RESET_STATUS));
+    list.push_back(read_of(R_TX_RSP_SENT));
+    repeat (24) list.push_back(read_of(address));
+    if (domain == D_ETH_TX) wait_reset(D_ETH_TX, 1'b1);
+    #(5us);
+    after = control(1, number(), list, $realtime, ANSWER_DUE, $sformatf("%s, after the pulse", what));
+    wait_reply(after, 120.0);
+    expect_reply(after, 8'h00, list.size());
+    expect_entry(after, 0, 8'd0, 32'h0);
+    expect_entry(after, 1, 8'd0, 32'h0, 32'(1) << domain);
+    if (domain == D_ETH_TX) for (int n = 3; n < list.size(); n++) expect_entry(after, n, 8'd0, value);
+    else expect_release(after, 3, 24, value, mask, 4, what);
+    check_pulse(domain, request, what);
+
+    // An eth_tx reset clears the count of responses sent
+    if (domain == D_ETH_TX && answered(after)) begin
+      real rise, fall;
+      int  low, high;
+
+      if (reset_span(domain, start_ps, rise, fall)) begin
+        low  = responses_sent(fall, request_start_ps[after]);
+        high = responses_sent(fall, reply_ps[after]);
+        if (reply_entry(after, 2).data < low || reply_entry(after, 2).data > high)
+          fail($sformatf("%s: TX_RSP_SENT reads %0d after the pulse, expected %0d to %0d", what,
+                         reply_entry(after, 2).data, low, high));
+      end
+    end
+
+    // Writing 0 does nothing to the bit
+    list.delete();
+    list.push_back(write_of(R_RESET_CTRL, 32'h0));
+    list.push_back(read_of(R_RESET_STATUS));
+    ask(request, 1, number(), list, slot_of($realtime) + 200.0, ANSWER_DUE, $sformatf("%s, RESET_CTRL 0", what));
+    expect_entry(request, 1, 8'd0, 32'h0, 32'(1) << domain);
+    #(40us);
+    if (resets_after(domain, start_ps) != 1)
+      fail($sformatf("%s: %0d %s resets after the writing request, expected one", what, resets_after(domain, start_ps),
+                     domain_name(domain)));
+  endtask
+
+  // Control responses on port 0 that start after one time and end before another
+  function automatic int responses_sent(real from_ps, real until_ps);
+    int count;
+
+    count = 0;
+    foreach (u_phy_0.tx_log[n])
+      if (u_phy_0.tx_log[n].type_code == 4 && u_phy_0.tx_log[n].start_ps > from_ps
+          && u_phy_0.tx_log[n].end_ps < until_ps)
+        count++;
+    return count;
+  endfunction
+
+  // reset_eth_tx_control: a new session that runs during the pulse is answered only on its repeat after it
+  task automatic test_reset_eth_tx_control();
+    entry_t list [$];
+    int     pulse, during, again, stale, later;
+    longint serial;
+    real    start_ps;
+
+    list.push_back(write_of(R_SCRATCH, 32'h5A5A_0001));
+    list.push_back(write_of(R_RESET_CTRL, 32'h2));
+    wait_slot(29000.0);
+    start_ps = $realtime;
+    serial   = number();
+    pulse    = control(1, serial, list, $realtime, ANSWER_MAY, "eth_tx pulse");
+
+    // A new session right behind it runs during the pulse, and its response falls in the reset
+    wait_wire(pulse);
+    wait_reset(D_ETH_TX, 1'b0);
+    #(4us);
+    list.delete();
+    list.push_back(read_of(R_RESET_CTRL));
+    list.push_back(read_of(R_RESET_STATUS));
+    list.push_back(read_of(R_SCRATCH));
+    during = control(2, 1, list, $realtime, ANSWER_NONE, "session 2 during the pulse");
+
+    // Its repeat after the pulse gets the stored response
+    wait_reset(D_ETH_TX, 1'b1);
+    #(5us);
+    again = control(2, 1, list, $realtime, ANSWER_DUE, "session 2, repeated after the pulse");
+    wait_reply(again, 120.0);
+    expect_reply(again, FLAG_REPLAYED, 3);
+    expect_entry(again, 0, 8'd0, 32'h2);
+    expect_entry(again, 1, 8'd0, 32'h2, 32'h2);
+    expect_entry(again, 2, 8'd0, 32'h5A5A_0001);
+
+    // The writing request is now older than the stored session and runs no second pulse
+    list.delete();
+    list.push_back(write_of(R_SCRATCH, 32'h5A5A_0001));
+    list.push_back(write_of(R_RESET_CTRL, 32'h2));
+    stale = control(1, serial, list, $realtime, ANSWER_DUE, "eth_tx pulse, repeated");
+    wait_reply(stale, 120.0);
+    expect_reply(stale, FLAG_STALE, 0);
+    list.delete();
+    list.push_back(read_of(R_RESET_CTRL));
+    list.push_back(read_of(R_RESET_STATUS));
+    list.push_back(read_of(R_MAC_SOURCE_LO));
+    ask(later, 2, 2, list, slot_of($realtime) + 200.0, ANSWER_DUE, "session 2, next request");
+    expect_reply(later, 8'h00, 3);
+    expect_entry(later, 0, 8'd0, 32'h0);
+    expect_entry(later, 1, 8'd0, 32'h0, 32'h2);
+    expect_entry(later, 2, 8'd0, 32'h5248_0000);
+    check_pulse(D_ETH_TX, pulse, "eth_tx pulse");
+    #(40us);
+    if (resets_after(D_ETH_TX, start_ps) != 1)
+      fail($sformatf("%0d eth_tx resets after the writing request, expected one", resets_after(D_ETH_TX, start_ps)));
+  endtask
+
+  // serial_spi: transfers of both transceiver masters at the pins, and the bits received in the responses
+  task automatic test_serial_spi();
+    entry_t list [$];
+    int     request;
+
+    // Transceiver A, 16 bits at 4 MHz
+    u_spi_a.set_format(4, 16);
+    u_spi_a.expect_word(32'h0000_A5C3);
+    u_spi_a.reply_with(32'h0000_3C5A);
+    list.push_back(write_of(R_SPI_A_CTRL, 32'h0000_1004));
+    list.push_back(write_of(R_SPI_A_TX, 32'h1234_A5C3));
+    list.push_back(write_of(R_SPI_A_CMD, 32'h1));
+    list.push_back(read_of(R_SPI_A_STATUS));
+    list.push_back(read_of(R_SPI_A_CTRL));
+    ask(request, 1, number(), list, 22000.0, ANSWER_DUE, "SPI A, 16 bits at 4 MHz");
+    expect_reply(request, 8'h00, 5);
+    expect_entry(request, 3, 8'd0, 32'h1);
+    expect_entry(request, 4, 8'd0, 32'h0000_1004);
+    list.delete();
+    list.push_back(read_of(R_SPI_A_STATUS));
+    list.push_back(read_of(R_SPI_A_RX));
+    ask(request, 1, number(), list, 22800.0, ANSWER_DUE, "SPI A, status and received bits");
+    expect_entry(request, 0, 8'd0, 32'h0);
+    expect_entry(request, 1, 8'd0, 32'h0000_3C5A);
+
+    // Transceiver B, a length of 0 for 32 bits and a divider of 0 for 10 MHz
+    u_spi_b.set_format(0, 32);
+    u_spi_b.expect_word(32'h8123_4567);
+    u_spi_b.reply_with(32'hC0FF_EE15);
+    list.delete();
+    list.push_back(write_of(R_SPI_A_CTRL | SPI_B, 32'h0));
+    list.push_back(write_of(R_SPI_A_TX | SPI_B, 32'h8123_4567));
+    list.push_back(write_of(R_SPI_A_CMD | SPI_B, 32'h1));
+    ask(request, 1, number(), list, 23600.0, ANSWER_DUE, "SPI B, 32 bits at 10 MHz");
+    expect_reply(request, 8'h00, 3);
+    list.delete();
+    list.push_back(read_of(R_SPI_A_STATUS | SPI_B));
+    list.push_back(read_of(R_SPI_A_RX | SPI_B));
+    list.push_back(read_of(R_SPI_A_CTRL | SPI_B));
+    ask(request, 1, number(), list, 24400.0, ANSWER_DUE, "SPI B, status and received bits");
+    expect_entry(request, 0, 8'd0, 32'h0);
+    expect_entry(request, 1, 8'd0, 32'hC0FF_EE15);
+    expect_entry(request, 2, 8'd0, 32'h0);
+
+    // A start while busy is refused, and settings written meanwhile apply to the next transfer
+    u_spi_a.set_format(20, 32);
+    u_spi_a.expect_word(32'hFEDC_BA98);
+    u_spi_a.reply_with(32'h1357_9BDF);
+    list.delete();
+    list.push_back(write_of(R_SPI_A_CTRL, 32'h0000_2014));
+    list.push_back(write_of(R_SPI_A_TX, 32'hFEDC_BA98));
+    list.push_back(write_of(R_SPI_A_CMD, 32'h1));
+    list.push_back(write_of(R_SPI_A_CMD, 32'h1));
+    list.push_back(read_of(R_SPI_A_STATUS));
+    list.push_back(write_of(R_SPI_A_TX, 32'h0000_0055));
+    list.push_back(write_of(R_SPI_A_CTRL, 32'h0000_0702));
+    ask(request, 1, number(), list, 25200.0, ANSWER_DUE, "SPI A, a start while busy");
+    expect_reply(request, 8'h00, 7);
+    expect_entry(request, 4, 8'd0, 32'h3);
+    list.delete();
+    list.push_back(read_of(R_SPI_A_STATUS));
+    list.push_back(read_of(R_SPI_A_RX));
+    ask(request, 1, number(), list, 26800.0, ANSWER_DUE, "SPI A, after the refused start");
+    expect_entry(request, 0, 8'd0, 32'h2);
+    expect_entry(request, 1, 8'd0, 32'h1357_9BDF);
+    wait_slot(27600.0);
+    u_spi_a.set_format(2, 7);
+    u_spi_a.expect_word(32'h55);
+    u_spi_a.reply_with(32'h2A);
+    list.delete();
+    list.push_back(write_of(R_SPI_A_CMD, 32'h1));
+    ask(request, 1, number(), list, 27600.0, ANSWER_DUE, "SPI A, 7 bits with the settings written while busy");
+    list.delete();
+    list.push_back(read_of(R_SPI_A_STATUS));
+    list.push_back(read_of(R_SPI_A_RX));
+    ask(request, 1, number(), list, 28400.0, ANSWER_DUE, "SPI A, status after the accepted start");
+    expect_entry(request, 0, 8'd0, 32'h0);
+    expect_entry(request, 1, 8'd0, 32'h2A);
+    serial_counts(u_spi_a.transfers, 3, "SPI A");
+    serial_counts(u_spi_b.transfers, 1, "SPI B");
+  endtask
+
+  function automatic void serial_counts(int seen, int count, string what);
+    if (seen != count) fail($sformatf("%s: %0d transfers at the pins, expected %0d", what, seen, count));
+  endfunction
+
+  // serial_mdio: clause 22 reads and writes of both PHYs, the read data in MDIO_STATUS
+  task automatic test_serial_mdio();
+    entry_t list [$];
+    int     request;
+
+    u_mdio_1.registers[2] = 16'h0141;
+    u_mdio_1.registers[0] = 16'h3100;
+    u_mdio_2.registers[0] = 16'h3100;
+    u_mdio_2.registers[3] = 16'h0DD1;
+
+    // Read PHY 1 at the reset divider of 7, 2.5 MHz
+    list.push_back(read_of(R_MDIO_CTRL));
+    list.push_back(write_of(R_MDIO_ADDR, 32'h0102));
+    list.push_back(write_of(R_MDIO_CMD, 32'h1));
+    list.push_back(read_of(R_MDIO_STATUS));
+    ask(request, 1, number(), list, 22000.0, ANSWER_DUE, "MDIO read of PHY 1 register 2");
+    expect_entry(request, 0, 8'd0, 32'd7);
+    expect_entry(request, 3, 8'd0, 32'h1, 32'h3);
+    list.delete();
+    list.push_back(read_of(R_MDIO_STATUS));
+    ask(request, 1, number(), list, 23400.0, ANSWER_DUE, "MDIO status after the read");
+    expect_entry(request, 0, 8'd0, 32'h0141_0000);
+
+    // Write PHY 2 register 0
+    list.delete();
+    list.push_back(write_of(R_MDIO_WDATA, 32'h1140));
+    list.push_back(write_of(R_MDIO_ADDR, 32'h0200));
+    list.push_back(write_of(R_MDIO_CMD, 32'h2));
+    ask(request, 1, number(), list, 24200.0, ANSWER_DUE, "MDIO write of PHY 2 register 0");
+    expect_reply(request, 8'h00, 3);
+
+    // Read it back at a divider of 9, 2 MHz, with a command refused while busy
+    wait_slot(25600.0);
+    u_mdio_1.divider = 9;
+    u_mdio_2.divider = 9;
+    list.delete();
+    list.push_back(write_of(R_MDIO_CTRL, 32'd9));
+    list.push_back(write_of(R_MDIO_CMD, 32'h1));
+    list.push_back(write_of(R_MDIO_CMD, 32'h2));
+    list.push_back(read_of(R_MDIO_STATUS));
+    ask(request, 1, number(), list, 25600.0, ANSWER_DUE, "MDIO read of PHY 2 register 0 at 2 MHz");
+    expect_entry(request, 3, 8'd0, 32'h0141_0003);
+    list.delete();
+    list.push_back(read_of(R_MDIO_STATUS));
+    ask(request, 1, number(), list, 27200.0, ANSWER_DUE, "MDIO status after the refused command");
+    expect_entry(request, 0, 8'd0, 32'h1140_0002);
+
+    // No PHY answers at address 5, so the pulled-up line reads as ones
+    list.delete();
+    list.push_back(write_of(R_MDIO_ADDR, 32'h0503));
+    list.push_back(write_of(R_MDIO_CMD, 32'h1));
+    ask(request, 1, number(), list, 28000.0, ANSWER_DUE, "MDIO read of address 5");
+    list.delete();
+    list.push_back(read_of(R_MDIO_STATUS));
+    ask(request, 1, number(), list, 29600.0, ANSWER_DUE, "MDIO status after the read of address 5");
+    expect_entry(request, 0, 8'd0, 32'hFFFF_0000);
+
+    // Each PHY saw its own frames only
+    if (u_mdio_1.registers[0] != 16'h3100) fail("PHY 1 register 0 changed by a write to PHY 2");
+    if (u_mdio_2.registers[0] != 16'h1140) fail($sformatf("PHY 2 register 0 is %04h after the write of 1140",
+                                                          u_mdio_2.registers[0]));
+    serial_counts(u_mdio_1.frames.size(), 1, "PHY 1");
+    serial_counts(u_mdio_2.frames.size(), 2, "PHY 2");
+  endtask
+
+  // serial_dac: manual codes, codes that meet a running transfer, and the return to the loop
+  task automatic test_serial_dac();
+    entry_t list [$];
+    int     request, earlier;
+
+    list.push_back(read_of(R_DAC_CTRL));
+    list.push_back(read_of(R_LOOP_CTRL));
+    list.push_back(read_of(R_DAC_CODE));
+    list.push_back(read_of(R_DAC_STATUS));
+    ask(request, 1, number(), list, 22000.0, ANSWER_DUE, "DAC settings after reset");
+    earlier = u_dac.transfers;
+    expect_entry(request, 0, 8'd0, 32'h0018_0001);
+    expect_entry(request, 1, 8'd0, 32'h1);
+    expect_entry(request, 2, 8'd0, 32'h8000);
+    expect_entry(request, 3, 8'd0, 32'h0);
+
+    // Manual control sends DAC_MANUAL at once, and again on every write
+    u_dac.expect_word(32'h8000);
+    u_dac.expect_word(32'h1234);
+    list.delete();
+    list.push_back(write_of(R_LOOP_CTRL, 32'h0));
+    list.push_back(write_of(R_DAC_MANUAL, 32'h1234));
+    ask(request, 1, number(), list, 22600.0, ANSWER_DUE, "manual DAC code");
+    list.delete();
+    list.push_back(read_of(R_DAC_CODE));
+    list.push_back(read_of(R_DAC_STATUS));
+    ask(request, 1, number(), list, 23200.0, ANSWER_DUE, "DAC code after the manual write");
+    expect_entry(request, 0, 8'd0, 32'h1234);
+    expect_entry(request, 1, 8'd0, 32'h0);
+
+    // Codes that come during a transfer: only the newest is sent when it ends
+    u_dac.expect_word(32'h1111);
+    u_dac.expect_word(32'h3333);
+    list.delete();
+    list.push_back(write_of(R_DAC_MANUAL, 32'h1111));
+    list.push_back(read_of(R_DAC_STATUS));
+    list.push_back(write_of(R_DAC_MANUAL, 32'h2222));
+    list.push_back(write_of(R_DAC_MANUAL, 32'h3333));
+    ask(request, 1, number(), list, 23800.0, ANSWER_DUE, "three DAC codes in a row");
+    expect_entry(request, 1, 8'd0, 32'h1);
+    list.delete();
+    list.push_back(read_of(R_DAC_CODE));
+    ask(request, 1, number(), list, 24400.0, ANSWER_DUE, "DAC code after three in a row");
+    expect_entry(request, 0, 8'd0, 32'h3333);
+
+    // Back to the loop, which sends its own code at once
+    u_dac.expect_word(32'h8000);
+    list.delete();
+    list.push_back(write_of(R_LOOP_CTRL, 32'h1));
+    ask(request, 1, number(), list, 25000.0, ANSWER_DUE, "DAC back to the loop");
+    list.delete();
+    list.push_back(read_of(R_DAC_CODE));
+    ask(request, 1, number(), list, 25600.0, ANSWER_DUE, "DAC code of the loop");
+    expect_entry(request, 0, 8'd0, 32'h8000);
+    serial_counts(u_dac.transfers - earlier, 5, "DAC");
+  endtask
+
+  // serial_dac_frame: DAC_CTRL sets the divider, the prefix and the length of the next frames
+  task automatic test_serial_dac_frame();
+    entry_t list [$];
+    int     request, earlier;
+
+    // A frame of 20 bits, {prefix, code} cut to its low bits, at 5 MHz
+    list.push_back(write_of(R_LOOP_CTRL, 32'h0));
+    list.push_back(write_of(R_DAC_CTRL, 32'h0014_A503));
+    list.push_back(read_of(R_DAC_CTRL));
+    ask(request, 1, number(), list, 22000.0, ANSWER_DUE, "DAC_CTRL for 20 bits at 5 MHz");
+    expect_entry(request, 2, 8'd0, 32'h0014_A503);
+    wait_slot(22600.0);
+    earlier = u_dac.transfers;
+    u_dac.set_format(3, 20);
+    u_dac.expect_word(32'h0005_5A5A);
+    list.delete();
+    list.push_back(write_of(R_DAC_MANUAL, 32'h5A5A));
+    ask(request, 1, number(), list, 22600.0, ANSWER_DUE, "DAC code in a frame of 20 bits");
+
+    // A frame of 16 bits carries the code alone, at 2.5 MHz
+    wait_slot(23400.0);
+    u_dac.set_format(7, 16);
+    u_dac.expect_word(32'h0000_C3C3);
+    list.delete();
+    list.push_back(write_of(R_DAC_CTRL, 32'h0010_0007));
+    list.push_back(write_of(R_DAC_MANUAL, 32'hC3C3));
+    ask(request, 1, number(), list, 23400.0, ANSWER_DUE, "DAC code in a frame of 16 bits");
+    list.delete();
+    list.push_back(read_of(R_DAC_CODE));
+    ask(request, 1, number(), list, 24200.0, ANSWER_DUE, "DAC code after the short frames");
+    expect_entry(request, 0, 8'd0, 32'hC3C3);
+    serial_counts(u_dac.transfers - earlier, 2, "DAC");
+  endtask
+
+  // Time tests: the loop's codes at the DAC pins, its registers mid-second and the time flags of the uplink
+  // A master second of the plan is second_cycles ctl cycles, not 40,000,000. The PPS errors, DAC codes, states and
+  // slew are those of full seconds, and only the spacing of the edges and of the holdover count is shortened.
+  task automatic test_time();
+    entry_t list [$];
+    int     request, count, last;
+
+    foreach (time_reads[r]) begin
+      int second;
+
+      second = time_reads[r];
+      list.delete();
+      if (r == 0 && loop_slew != 328) list.push_back(write_of(R_LOOP_SLEW, 32'(loop_slew)));
+      list.push_back(read_of(R_TIME_STATUS));
+      list.push_back(read_of(R_PPS_ERROR));
+      list.push_back(read_of(R_PPS_COUNT));
+      list.push_back(read_of(R_DAC_CODE));
+      list.push_back(read_of(R_HOLDOVER_SECONDS));
+
+      // Read after the middle of the second, when a missing edge has been noticed
+      ask(request, 1, number(), list, slot_of(pps_ps + (real'(second) + 0.6) * real'(second_cycles) * ctl_ps),
+          ANSWER_DUE, $sformatf("time registers in second %0d", second));
+      if (!answered(request)) continue;
+      count = 0;
+      last  = -1;
+      for (int k = 0; k <= second; k++) begin
+        if (!time_plan[k].present) continue;
+        count++;
+        last = k;
+      end
+      expect_entry(request, list.size() - 5, 8'd0,
+                   (32'(time_plan[second].agreeing) << 8) | 32'h8 | 32'(time_plan[second].state), 32'h0F3F);
+      expect_entry(request, list.size() - 4, 8'd0, 32'(time_plan[last].error), last > 0 ? '1 : '0);
+      expect_entry(request, list.size() - 3, 8'd0, 32'(count));
+      expect_entry(request, list.size() - 2, 8'd0, 32'(time_plan[second].code));
+      expect_entry(request, list.size() - 1, 8'd0, 32'(held_seconds(second)), held_seconds(second) >= 0 ? '1 : '0);
+      note($sformatf("second %0d: TIME_STATUS %03h, PPS_ERROR %0d, PPS_COUNT %0d, DAC_CODE %04h, HOLDOVER_SECONDS %0d",
+                     second, reply_entry(request, list.size() - 5).data,
+                     $signed(reply_entry(request, list.size() - 4).data), reply_entry(request, list.size() - 3).data,
+                     reply_entry(request, list.size() - 2).data, reply_entry(request, list.size() - 1).data));
+    end
+  endtask
+
+  // Seconds since the last edge that drove the loop, when only missing edges follow it, else -1
+  function automatic int held_seconds(int second);
+    for (int k = second; k >= 0; k--) begin
+      if (k == 0 || (time_plan[k].present && time_plan[k].error <= loop_window && time_plan[k].error >= -loop_window))
+        return second - k;
+      if (time_plan[k].present) return -1;
+    end
+    return -1;
+  endfunction
+
+  // DAC words of the plan, each in its own second, after the one sent at power-up
+  function automatic void check_time_dac();
+    int  word, first;
+    real start, stop;
+
+    first = u_dac.words.size() > 0 && u_dac.ends_ps[0] < pps_ps && u_dac.words[0] == 32'h8000 ? 1 : 0;
+    word  = first;
+    foreach (time_plan[k]) begin
+      if (!time_plan[k].sent) continue;
+      start = pps_ps + (real'(k) - 0.25) * real'(second_cycles) * ctl_ps;
+      stop  = pps_ps + (real'(k) + 0.75) * real'(second_cycles) * ctl_ps;
+      if (word >= u_dac.words.size()) begin
+        fail($sformatf("DAC: no word for second %0d, expected code %04h", k, time_plan[k].code));
+        return;
+      end
+      if (u_dac.words[word] != 32'(time_plan[k].code) || u_dac.ends_ps[word] < start || u_dac.ends_ps[word] > stop)
+        fail($sformatf("DAC: word %0d is %04h at %0.3f us, expected code %04h of second %0d, %0.3f to %0.3f us",
+                       word, u_dac.words[word], u_dac.ends_ps[word] / 1.0e6, time_plan[k].code, k, start / 1.0e6,
+                       stop / 1.0e6));
+      word++;
+    end
+    if (word != u_dac.words.size())
+      fail($sformatf("DAC: %0d words, expected %0d", u_dac.words.size(), word));
+    else
+      note($sformatf("DAC: %0d words, every code of the plan in its second", word - first));
+  endfunction
+
+  // Uplink time flags against the loop state, away from the instants where it changes
+  function automatic void check_time_flags();
+    real      change_ps [$];
+    int       state_at [$];
+    int       checked, state;
+    real      open_ps, margin_ps;
+    ul_seen_t seen;
+
+    for (int k = 1; k < time_plan.size(); k++) begin
+      if (flags_of(time_plan[k].state) == flags_of(time_plan[k - 1].state)) continue;
+      change_ps.push_back(time_plan[k].present ? edge_ps(k)
+                          : pps_ps + (real'(k) + 0.5) * real'(second_cycles) * ctl_ps);
+      state_at.push_back(time_plan[k].state);
+    end
+    margin_ps = 2.0 * FRAME_GRID * sample_ps;
+    checked   = 0;
+    for (int p = 0; p < 2; p++) begin
+      longint times [$];
+
+      if (p == 0) foreach (u_phy_0.ul_seen[t]) times.push_back(t);
+      else foreach (u_phy_1.ul_seen[t]) times.push_back(t);
+      foreach (times[n]) begin
+        bit near;
+
+        seen    = p == 0 ? u_phy_0.ul_seen[times[n]] : u_phy_1.ul_seen[times[n]];
+        open_ps = slot_ps(2.0 * real'(times[n]) + 90.0);
+        near    = 1'b0;
+        state   = time_plan[0].state;
+        foreach (change_ps[c]) begin
+          if (open_ps > change_ps[c] - margin_ps && open_ps < change_ps[c] + margin_ps) near = 1'b1;
+          if (open_ps >= change_ps[c]) state = state_at[c];
+        end
+        if (near) continue;
+        checked++;
+        if (((seen.flags >> 4) & 3) != flags_of(state))
+          fail($sformatf("uplink %0d of port %0d: time flags %0d, expected %0d for loop state %0d", times[n], p,
+                         (seen.flags >> 4) & 3, flags_of(state), state));
+      end
+    end
+    note($sformatf("uplink time flags of %0d frames against the loop state", checked));
+  endfunction
+
+  function automatic int flags_of(int state);
+    return state == 2 ? 1 : state == 3 ? 2 : 0;
+  endfunction
 
   // ctl reset test: a commanded reset with a run of requests right behind it
   task automatic test_reset_ctl();
@@ -1057,6 +1723,12 @@ module tb_top
     wait_slot(hold_slot);
     request = control(1, number(), list, $realtime, domain == D_ETH_TX ? ANSWER_MAY : ANSWER_DUE,
                       $sformatf("%s hold", domain_name(domain)));
+
+    // A release inside a pulse of eth_tx would lose its response, so it comes after the pulse
+    if (domain == D_ETH_TX) begin
+      wait_reset(D_ETH_TX, 1'b1);
+      if (release_slot < slot_of($realtime) + 150.0) release_slot = slot_of($realtime) + 150.0;
+    end
     list.delete();
     list.push_back(write_of(R_RESET_CTRL, 32'h0));
     ask(request, 1, number(), list, release_slot, ANSWER_DUE, $sformatf("%s release", domain_name(domain)));
@@ -1080,11 +1752,14 @@ module tb_top
     hold_and_release(D_ETH_TX, 40500.0, 41000.0);
     impulse_after(0);
 
-    // eth_rx0 carries the requests, so it is held and released inside one request
+    // eth_rx0 carries the requests, so one request sets its bit and clears it
+    // The reset then comes inside the request or as a pulse after it, and the impulse waits for the release.
     list.push_back(write_of(R_RESET_CTRL, 32'(1) << D_ETH_RX0));
     repeat (20) list.push_back(read_of(R_RX_GOOD));
     list.push_back(write_of(R_RESET_CTRL, 32'h0));
     ask(request, 1, number(), list, 41500.0, ANSWER_DUE, "eth_rx0 hold and release");
+    #(1us);
+    while (domain_resets[D_ETH_RX0] === 1'b1) #(100ns);
     impulse_after(0);
     hold_and_release(D_ETH_RX1, 42000.0, 42500.0);
     impulse_after(1);
@@ -1175,14 +1850,54 @@ module tb_top
   endfunction
 
   task automatic test_bridge_in_reset();
-    int      order [7];
+    int      order [5];
     entry_t  list [$];
-    int      request;
+    int      request, pulse, during, again;
+    longint  serial;
     target_t t;
     bit      bridged;
     string   what;
 
-    order = '{D_ETH_TX, D_SDRAM, D_ETH_RX1, D_TRX_A, D_TRX_B, D_ETH_RX0, D_DSP};
+    // eth_tx releases itself, so its accesses run in a request during the pulse
+    // That response falls in the reset, and its repeat after the pulse brings the stored copy.
+    t    = target_of(D_ETH_TX);
+    what = "accesses to eth_tx in reset";
+    list.delete();
+    list.push_back(read_of(t.readable));
+    list.push_back(write_of(R_RESET_CTRL, 32'h2));
+    wait_slot(22500.0);
+    pulse = control(1, number(), list, $realtime, ANSWER_MAY, "eth_tx pulse");
+    wait_wire(pulse);
+    wait_reset(D_ETH_TX, 1'b0);
+    #(4us);
+    list.delete();
+    list.push_back(read_of(t.readable));
+    list.push_back(read_of(t.unlisted));
+    list.push_back(write_of(t.writable, t.written));
+    list.push_back(read_of(t.readable));
+    serial = number();
+    during = control(1, serial, list, $realtime, ANSWER_NONE, what);
+    wait_reset(D_ETH_TX, 1'b1);
+    #(5us);
+    again = control(1, serial, list, $realtime, ANSWER_DUE, $sformatf("%s, repeated after the pulse", what));
+    wait_reply(again, 120.0);
+    expect_reply(again, FLAG_REPLAYED, 4);
+    expect_entry(again, 0, 8'd1, 32'h0);
+    expect_entry(again, 1, 8'd1, 32'h0);
+    expect_entry(again, 2, 8'd1, t.written);
+    expect_entry(again, 3, 8'd1, 32'h0);
+    list.delete();
+    list.push_back(read_of(t.writable));
+    list.push_back(read_of(t.readable));
+    list.push_back(read_of(t.unlisted));
+    ask(request, 1, number(), list, slot_of($realtime) + 200.0, ANSWER_DUE, $sformatf("%s, read back", what));
+    expect_entry(request, 0, 8'd0, t.reset_value);
+    expect_entry(request, 1, 8'd0, t.value, t.mask);
+    expect_entry(request, 2, 8'd3, 32'h0);
+
+    // The other domains are held and released inside one request
+    note("accesses to eth_rx0 in reset cannot be made, because every request arrives through eth_rx0");
+    order = '{D_SDRAM, D_ETH_RX1, D_TRX_A, D_TRX_B, D_DSP};
     foreach (order[k]) begin
       t       = target_of(order[k]);
       bridged = t.domain != D_TRX_A && t.domain != D_TRX_B;
@@ -1195,7 +1910,7 @@ module tb_top
       list.push_back(write_of(t.writable, t.written));
       list.push_back(read_of(t.readable));
       list.push_back(write_of(R_RESET_CTRL, 32'h0));
-      ask(request, 1, number(), list, 22500.0 + 1000.0 * k, ANSWER_DUE, what);
+      ask(request, 1, number(), list, 25000.0 + 1000.0 * k, ANSWER_DUE, what);
       expect_reply(request, 8'h00, list.size());
       expect_entry(request, 0, 8'd0, t.value, t.domain == D_DSP ? 32'h0 : t.mask);
       expect_entry(request, 1, 8'd0, 32'(1) << t.domain);
@@ -1217,7 +1932,7 @@ module tb_top
       list.push_back(read_of(t.writable));
       list.push_back(read_of(t.readable));
       list.push_back(read_of(t.unlisted));
-      ask(request, 1, number(), list, 22900.0 + 1000.0 * k, ANSWER_DUE, $sformatf("%s, read back", what));
+      ask(request, 1, number(), list, 25400.0 + 1000.0 * k, ANSWER_DUE, $sformatf("%s, read back", what));
       if (bridged) expect_entry(request, 0, 8'd0, t.reset_value);
       expect_entry(request, 1, 8'd0, t.domain == D_DSP ? RX_GAIN_RESET : t.value,
                    t.domain == D_DSP ? 32'h0 : t.mask);
@@ -1227,13 +1942,14 @@ module tb_top
 
   // bridge_first_cycle: accesses from the first ctl cycle after each bridged domain's release
   task automatic test_bridge_first_cycle();
-    int      order [5];
+    int      order [3];
     entry_t  list [$];
     int      request, status;
     target_t t;
     string   what;
 
-    order = '{D_ETH_TX, D_SDRAM, D_ETH_RX1, D_ETH_RX0, D_DSP};
+    note("eth_tx and eth_rx0 release themselves 1,024 ctl cycles after the writing request, so no request can place an access in the first cycle after their release");
+    order = '{D_SDRAM, D_ETH_RX1, D_DSP};
     foreach (order[k]) begin
       t    = target_of(order[k]);
       what = $sformatf("accesses right after the %s release", domain_name(t.domain));
@@ -1566,16 +2282,16 @@ module tb_top
   endtask
 
   function automatic void expect_transfers(int count, string after);
-    if (spi_transfers != count)
-      fail($sformatf("%0d SPI transfers after %s, expected %0d", spi_transfers, after, count));
+    if (u_spi_a.transfers != count)
+      fail($sformatf("%0d SPI transfers after %s, expected %0d", u_spi_a.transfers, after, count));
   endfunction
 
   function automatic void expect_words(const ref logic [31:0] words [$]);
-    if (spi_words.size() != words.size()) return;
+    if (u_spi_a.words.size() != words.size()) return;
     foreach (words[n])
-      if (spi_words[n] !== words[n] || spi_bits[n] != 24)
-        fail($sformatf("SPI transfer %0d sent %0d bits %06h, expected 24 bits %06h", n, spi_bits[n], spi_words[n],
-                       words[n]));
+      if (u_spi_a.words[n] !== words[n] || u_spi_a.bits[n] != 24)
+        fail($sformatf("SPI transfer %0d sent %0d bits %06h, expected 24 bits %06h", n, u_spi_a.bits[n],
+                       u_spi_a.words[n], words[n]));
   endfunction
 
   // control_session_restart: a new session runs requests whose numbers match the stored one
@@ -1893,11 +2609,28 @@ module tb_top
       end
       default: ;
     endcase
+    if (timed(test_name)) begin
+      check_time_dac();
+      check_time_flags();
+    end
+
+    // Every serial device checks its own transfers, in every test
+    serial_clean(u_spi_a.errors, u_spi_a.first_error, u_spi_a.expected.size(), "SPI A");
+    serial_clean(u_spi_b.errors, u_spi_b.first_error, u_spi_b.expected.size(), "SPI B");
+    serial_clean(u_dac.errors, u_dac.first_error, u_dac.expected.size(), "DAC");
+    serial_clean(u_mdio_1.errors, u_mdio_1.first_error, 0, "PHY 1");
+    serial_clean(u_mdio_2.errors, u_mdio_2.first_error, 0, "PHY 2");
+
     // Every check the test meant to make must have run
     if (test_done_ps == 0.0) fail("the test's own process did not run to its end");
     for (int r = 0; r < requests; r++)
       if (request_policy[r] == ANSWER_DUE && !reply_seen.exists(r))
         fail($sformatf("no response to %s by the end of the run", request_label[r]));
+  endfunction
+
+  function automatic void serial_clean(int problems, string first, int missing, string what);
+    if (problems != 0) fail($sformatf("%s: %s (%0d problems)", what, first, problems));
+    if (missing != 0) fail($sformatf("%s: %0d expected transfers never came", what, missing));
   endfunction
 
   // Rules for every reset the test made, trx first so that a datapath reset has the last word

@@ -478,4 +478,50 @@ package tb_top_pkg;
     $fclose(fd);
   endfunction
 
+  // Discipline loop plan of a time test, one entry a master second from the stepping edge
+  typedef struct {
+    bit present;       // a PPS edge comes in this second
+    int error;         // its phase error in ctl cycles
+    int state;         // TIME_STATUS state after the second's edge or its absence
+    int code;          // DAC code that the loop sends in this second
+    bit sent;
+    int agreeing;      // TIME_STATUS agreeing
+  } second_t;
+
+  second_t time_plan [$];
+  int      time_reads [$];     // seconds in whose middle the test reads the time registers
+  int      second_cycles;      // master second of the plan, 0 without a plan
+  int      loop_slew;
+  int      loop_window;
+
+  function automatic void load_time(string path);
+    int     fd, got, second, present, error, state, code, sent, agreeing;
+    string  line, key;
+
+    fd = open_file(path);
+    if (fd == 0) return;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#") continue;
+      got = $sscanf(line, "%s", key);
+      case (key)
+        "second": got = $sscanf(line, "%s %d", key, second_cycles);
+        "slew":   got = $sscanf(line, "%s %d", key, loop_slew);
+        "window": got = $sscanf(line, "%s %d", key, loop_window);
+        "read": begin
+          got = $sscanf(line, "%s %d", key, second);
+          time_reads.push_back(second);
+        end
+        "pps": begin
+          got = $sscanf(line, "%s %d %d %d %d %d %d %d", key, second, present, error, state, code, sent, agreeing);
+          if (got != 8 || second != time_plan.size()) fail($sformatf("time plan line not understood: %s", line));
+          time_plan.push_back('{present: present != 0, error: error, state: state, code: code, sent: sent != 0,
+                                 agreeing: agreeing});
+        end
+        default: fail($sformatf("time plan line not understood: %s", line));
+      endcase
+    end
+    $fclose(fd);
+  endfunction
+
 endpackage
