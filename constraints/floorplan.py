@@ -3,8 +3,8 @@
 # Run by nextpnr with --pre-place, after packing. The regions follow the
 # bank plan of the specification (section "Pins and banks"): channels 0 and
 # 1 and fronthaul port 0 on the left, channels 2 and 3 and port 1 on the
-# right, and control next to bank 7. Units without multipliers or block RAM
-# have no region.
+# right, and control next to bank 7. The flip-flops of each sample port's
+# trx domain are kept beside their bank. Other units have no region.
 #
 # Rectangles are tile coordinates (x0, y0, x1, y1), both ends included. The
 # centre clock columns are 67 and 68, multiplier rows are 10, 34 and 58 and
@@ -20,7 +20,15 @@ REGIONS = {
     "fronthaul0": (0, 12, 45, 75),
     "fronthaul1": (81, 12, 126, 75),
     "control": (0, 0, 45, 60),
+    "trx_a": (0, 44, 16, 95),
+    "trx_b": (110, 44, 126, 95),
 }
+
+# Clocked cells of each sample port's trx domain, by the name of their clock
+# net. The transceiver A bus enters on the left edge (X 0) and B on the
+# right (X 126), both between rows 47 and 92.
+TRX_CLOCKS = [("a_data_clk", "trx_a"), ("b_data_clk", "trx_b")]
+CLOCK_PORTS = ("CLK", "WCK")
 
 # Top-level instances, longest prefix first
 OWNERS = [
@@ -60,7 +68,8 @@ def owner(name):
     return FLOAT
 
 
-# Anchor the multipliers and block RAM of each instance in its region
+# Anchor the multipliers and block RAM of each instance in its region, and
+# keep the flip-flops of each trx domain beside its bank
 # The static placer ignores regions until it legalises. With every cell
 # constrained it had 69,095 cells to legalise at the end and had not
 # finished after 30 minutes, and HeAP could not legalise a carry chain at
@@ -70,9 +79,27 @@ cells = {}
 for name, cell in items(ctx.cells):
     cells[str(name)] = cell
 
+def trx_region(cell):
+    for port in CLOCK_PORTS:
+        if port not in cell.ports:
+            continue
+        net = cell.ports[port].net
+        if net is None:
+            continue
+        for clock, region in TRX_CLOCKS:
+            if clock in str(net.name):
+                return region
+    return FLOAT
+
+
 region_of = {}
 for name, cell in cells.items():
-    region_of[name] = owner(name) if cell.type in ANCHOR_TYPES else FLOAT
+    if cell.type in ANCHOR_TYPES:
+        region_of[name] = owner(name)
+    elif cell.type in ("TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_COMB"):
+        region_of[name] = trx_region(cell)
+    else:
+        region_of[name] = FLOAT
 
 # Create the regions and constrain the cells
 for region, (x0, y0, x1, y1) in REGIONS.items():
@@ -103,7 +130,7 @@ for region in REGIONS:
     used = counts[region]
     if not used:
         fail(f"region {region} has no cells, so its instance names no longer match")
-    line = []
+    line = [f"{kind} {count}" for kind, count in sorted(used.items()) if kind not in ANCHOR_TYPES]
     for kind in ANCHOR_TYPES:
         have = sites[region].get(kind, 0)
         need = used.get(kind, 0)
