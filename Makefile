@@ -22,6 +22,7 @@ include flow/nextpnr.mk
 include mk/test.mk
 include mk/flow.mk
 -include mk/model.mk
+include mk/rates.mk
 
 .PHONY: help
 help:

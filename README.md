@@ -65,6 +65,7 @@ CI runs `.ci/run`, which installs the Debian packages, picks a python3 that has 
 | `make crossings REPORT=<report.json> [GRADE=8]` | Checks a routed design's clock crossings against the specification's table (scripts/check_crossings.py); every full run's record includes it |
 | `make results` | Rebuilds every recorded result from committed files |
 | `make model` | Protocol model checks with rumur |
+| `make rates [RATES_ARGS="+frames=64 +capture_periods=3072"]` | Streams all four channels both ways through the whole image in Verilator for about 22 ms, with a capture and its read-out, and checks the measured frame, byte, sample, SDRAM write and read-out rates against the documents' figures (tb/rates). Writes a record to runs/&lt;date&gt;-rates/, outside CI |
 
 Every nextpnr option is set in flow/nextpnr.mk and nowhere else. The constraint check reads that file, so an option added elsewhere is reported as a failure.
 
