@@ -23,15 +23,17 @@ module rrh_fh_snapshot_buffer (
   input  logic        half_pop
 );
 
+  `include "../snap/rrh_snapshot_frame.svh"
+
   localparam int unsigned FRAME_WORDS = 96;
-  localparam int unsigned IDLE_LIMIT  = 4095;   // eth_tx cycles without a word before a short frame goes
+  localparam int unsigned IDLE_W      = $clog2(SNAPSHOT_IDLE_LIMIT + 1);
 
   typedef enum logic [1:0] {FILL, READY, SEND} state_e;
 
   state_e      state;
   logic        phase, last_seen, accept;
   logic [6:0]  count;
-  logic [11:0] idle;
+  logic [IDLE_W-1:0] idle;
   logic [15:0] low_half;
   logic        ram_write;
   logic [7:0]  ram_write_address;
@@ -80,7 +82,7 @@ module rrh_fh_snapshot_buffer (
             if (count == 7'(FRAME_WORDS - 1) || last_seen) state <= READY;
           end else if (count != 0) begin
             idle <= idle + 1'b1;
-            if (idle == 12'(IDLE_LIMIT)) state <= READY;
+            if (idle == IDLE_W'(SNAPSHOT_IDLE_LIMIT)) state <= READY;
           end
         end
 

@@ -59,8 +59,7 @@ module rrh_snapshot
   localparam int unsigned LEVEL_W    = $clog2(FIFO_DEPTH) + 1;
 
   // Capture in dsp
-  logic               capture_valid, capture_write_ready, capture_alive, reset_aborted;
-  logic               memory_ready_dsp, readout_busy_dsp;
+  logic               capture_valid, capture_write_ready, capture_alive, memory_ready_dsp;
   logic [33:0]        capture_in;
   logic [LEVEL_W-1:0] capture_level, capture_read_level;
 
@@ -78,9 +77,7 @@ module rrh_snapshot
     .capture_entry  (capture_in),
     .capture_level  (capture_level),
     .memory_ready   (memory_ready_dsp),
-    .readout_busy   (readout_busy_dsp),
     .alive          (capture_alive),
-    .reset_aborted  (reset_aborted),
     .busy           (capture_busy)
   );
 
@@ -108,20 +105,20 @@ module rrh_snapshot
   );
 
   // Cross the status levels
-  logic memory_ready, readout_busy_level, capture_alive_sdram, reset_aborted_sdram;
+  logic memory_ready, capture_alive_sdram;
 
-  rrh_sync #(.WIDTH(2)) u_sdram_levels (
+  rrh_sync u_memory_ready (
     .clk (clk),
     .rst (rst),
-    .d   ({memory_ready, readout_busy_level}),
-    .q   ({memory_ready_dsp, readout_busy_dsp})
+    .d   (memory_ready),
+    .q   (memory_ready_dsp)
   );
 
-  rrh_sync #(.WIDTH(2)) u_dsp_levels (
+  rrh_sync u_capture_alive (
     .clk (sdram_clk),
     .rst (sdram_rst),
-    .d   ({capture_alive, reset_aborted}),
-    .q   ({capture_alive_sdram, reset_aborted_sdram})
+    .d   (capture_alive),
+    .q   (capture_alive_sdram)
   );
 
   // Read-out control in sdram
@@ -142,7 +139,6 @@ module rrh_snapshot
     .capture_entry   (capture_out),
     .capture_ready   (capture_out_ready),
     .capture_alive   (capture_alive_sdram),
-    .reset_aborted   (reset_aborted_sdram),
     .memory_ready    (memory_ready),
     .write_restart   (write_restart),
     .write_valid     (write_valid),
@@ -162,8 +158,7 @@ module rrh_snapshot
     .readout_entry   (readout_in),
     .readout_ready   (readout_in_ready),
     .readout_level   (readout_level),
-    .busy            (readout_busy),
-    .busy_level      (readout_busy_level)
+    .busy            (readout_busy)
   );
 
   rrh_sdram_ctrl u_sdram (

@@ -23,13 +23,11 @@ module rrh_snapshot_capture
   output logic [33:0]        capture_entry,   // kind and data
   input  logic [$clog2(FIFO_DEPTH):0] capture_level,
 
-  // sdram levels, synchronized
+  // SDRAM ready, synchronized
   input  logic               memory_ready,
-  input  logic               readout_busy,
 
-  // Levels to sdram
+  // Running level to sdram
   output logic               alive,
-  output logic               reset_aborted,
 
   output logic               busy
 );
@@ -47,6 +45,7 @@ module rrh_snapshot_capture
   localparam logic [7:0] SNAP_FIRST_TIME = 8'h05;
   localparam logic [7:0] SNAP_CAPTURED   = 8'h06;
   localparam logic [7:0] SNAP_OVERFLOWS  = 8'h07;
+  localparam logic [7:0] SNAP_GAPS       = 8'h08;
 
   localparam int unsigned LEVEL_W     = $clog2(FIFO_DEPTH) + 1;
   localparam int unsigned MAX_PERIODS = 2796202;
@@ -73,22 +72,23 @@ module rrh_snapshot_capture
   } state_e;
 
   state_e      state;
-  logic        source, armed_source, refused, overflow, started;
+  logic        source, armed_source, refused, overflow, gap, started;
   logic [1:0]  trigger, armed_trigger;
   logic [31:0] start_time, armed_start, first_time;
   logic [21:0] length, armed_length, captured;
-  logic [15:0] overflows;
+  logic [15:0] overflows, gaps;
 
   assign busy = state == WAITING || state == CAPTURING;
 
   // Collect the four samples of each period
   // A sample can arrive in any cycle up to the even strobe that closes its
-  // period. The period is complete only when every channel gave one since
-  // the last strobe and since the last arm, which may change the source.
+  // period, and a channel that gave none is stored as zero. An accepted arm
+  // may change the source, so a period whose window holds the arm is taken
+  // only if every channel gave a sample after the arm.
   logic        even_strobe;
   logic [3:0]  source_valid, have;
   iq12_t [3:0] source_data, held, period_data;
-  logic        period_strobe, period_complete;
+  logic        period_strobe, period_full, period_clean, arm_seen;
   logic [31:0] period_time;
   logic        arm_accept;
 
@@ -98,19 +98,25 @@ module rrh_snapshot_capture
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      have            <= '0;
-      period_strobe   <= 1'b0;
-      period_complete <= 1'b0;
+      have          <= '0;
+      arm_seen      <= 1'b0;
+      period_strobe <= 1'b0;
+      period_full   <= 1'b0;
+      period_clean  <= 1'b0;
     end else begin
-      have            <= even_strobe || arm_accept ? 4'd0 : have | source_valid;
-      period_strobe   <= even_strobe;
-      period_complete <= &(have | source_valid) && !arm_accept;
+      have          <= even_strobe || arm_accept ? 4'd0 : have | source_valid;
+      arm_seen      <= !even_strobe && (arm_seen || arm_accept);
+      period_strobe <= even_strobe;
+      if (even_strobe) begin
+        period_full  <= &(have | source_valid) && !arm_accept;
+        period_clean <= !arm_seen && !arm_accept;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (even_strobe)          period_data[c] <= source_valid[c] ? source_data[c] : held[c];
+      if (even_strobe)          period_data[c] <= source_valid[c] ? source_data[c] : have[c] ? held[c] : '0;
       else if (source_valid[c]) held[c]        <= source_data[c];
     end
     if (even_strobe) period_time <= grid.now[32:1];
@@ -119,11 +125,12 @@ module rrh_snapshot_capture
   // Decide each period in the cycle after it closes, and act in the next
   // No command acts in either cycle, so the decision sees the state that
   // it changes.
-  logic               capture_now, begin_hit, take, overflow_hit, room, final_period;
+  logic               capture_now, eligible, begin_hit, take, overflow_hit, room, final_period;
   logic [LEVEL_W-1:0] level;
 
   assign capture_now = state == CAPTURING
                        || (state == WAITING && armed_trigger == TRIGGER_TIME && $signed(period_time - armed_start) >= 0);
+  assign eligible    = period_full || period_clean;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -135,8 +142,8 @@ module rrh_snapshot_capture
       final_period <= 1'b0;
     end else begin
       begin_hit    <= period_strobe && capture_now;
-      take         <= period_strobe && capture_now && period_complete && room;
-      overflow_hit <= period_strobe && capture_now && period_complete && !room;
+      take         <= period_strobe && capture_now && eligible && room;
+      overflow_hit <= period_strobe && capture_now && eligible && !room;
       level        <= capture_level;
       room         <= level <= LEVEL_W'(ROOM_LEVEL);
       final_period <= captured + 1'b1 == armed_length;
@@ -181,10 +188,11 @@ module rrh_snapshot_capture
       SNAP_START_TIME: rdata = start_time;
       SNAP_LENGTH:     rdata = {10'd0, length};
       SNAP_CMD:        rdata = '0;
-      SNAP_STATUS:     rdata = {22'd0, overflow, refused, 5'd0, state};
+      SNAP_STATUS:     rdata = {21'd0, gap, overflow, refused, 5'd0, state};
       SNAP_FIRST_TIME: rdata = first_time;
       SNAP_CAPTURED:   rdata = {10'd0, captured};
       SNAP_OVERFLOWS:  rdata = {16'd0, overflows};
+      SNAP_GAPS:       rdata = {16'd0, gaps};
       default:         known = 1'b0;
     endcase
   end
@@ -229,10 +237,12 @@ module rrh_snapshot_capture
       armed_length  <= '0;
       refused       <= 1'b0;
       overflow      <= 1'b0;
+      gap           <= 1'b0;
       started       <= 1'b0;
       first_time    <= '0;
       captured      <= '0;
       overflows     <= '0;
+      gaps          <= '0;
       start_pending <= 1'b0;
       words_left    <= '0;
       end_pending   <= 1'b0;
@@ -252,6 +262,8 @@ module rrh_snapshot_capture
           armed_start   <= start_time;
           armed_length  <= length;
           overflow      <= 1'b0;
+          gap           <= 1'b0;
+          gaps          <= '0;
           started       <= 1'b0;
           captured      <= '0;
         end
@@ -280,6 +292,10 @@ module rrh_snapshot_capture
         started       <= 1'b1;
         captured      <= captured + 1'b1;
         if (!started) first_time <= period_time;
+        if (!period_full) begin
+          gap <= 1'b1;
+          if (gaps != '1) gaps <= gaps + 1'b1;
+        end
         if (final_period) begin
           state       <= DONE;
           end_pending <= 1'b1;
@@ -310,26 +326,10 @@ module rrh_snapshot_capture
     else                      capture_entry = {CAPTURE_END, 32'd0};
   end
 
-  // Remember a read-out that an sdram reset ended
-  // The reset clears the read-out's own status in sdram, so dsp keeps the
-  // fact until the next read-out runs. Ready and busy fall together, but
-  // their synchronizers may settle a cycle apart.
-  logic       ready_last;
-  logic [1:0] busy_last;
-
+  // Show sdram that the capture is out of reset
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      alive         <= 1'b0;
-      ready_last    <= 1'b0;
-      busy_last     <= '0;
-      reset_aborted <= 1'b0;
-    end else begin
-      alive      <= 1'b1;
-      ready_last <= memory_ready;
-      busy_last  <= {busy_last[0], readout_busy};
-      if (ready_last && !memory_ready && (readout_busy || busy_last != 0)) reset_aborted <= 1'b1;
-      else if (memory_ready && readout_busy)                                reset_aborted <= 1'b0;
-    end
+    if (rst) alive <= 1'b0;
+    else     alive <= 1'b1;
   end
 
   // Unused request and grid fields

@@ -1,8 +1,6 @@
 // Snapshot read-out words to the fronthaul port
 
-module rrh_snapshot_output #(
-  parameter int unsigned HOLD_CYCLES = 4608
-) (
+module rrh_snapshot_output (
   input  logic                 clk,
   input  logic                 rst,
 
@@ -19,7 +17,14 @@ module rrh_snapshot_output #(
   input  logic                 readout_ready
 );
 
-  localparam int unsigned HOLD_W = $clog2(HOLD_CYCLES + 1);
+  `include "rrh_snapshot_frame.svh"
+
+  // Hold a read-out that follows a stopped one
+  // A stopped read-out has no last word, and the port closes its last frame
+  // by the idle limit, 4,097 cycles after the last word. The hold starts one
+  // cycle after that word at the earliest, and 512 cycles are added as margin.
+  localparam int unsigned HOLD_CYCLES = SNAPSHOT_IDLE_LIMIT + 1 + 512;
+  localparam int unsigned HOLD_W      = $clog2(HOLD_CYCLES + 1);
 
   // Read-out FIFO entry kinds
   localparam logic [1:0] READOUT_LAST   = 2'd1;
@@ -46,11 +51,6 @@ module rrh_snapshot_output #(
   // fronthaul port is ready for a word and no word is offered. The port is
   // then between frames, so no header of the read-out before can take the
   // new time, and the first word follows in the next cycle.
-  //
-  // A read-out that was stopped or aborted left no last word, so its final
-  // frame is closed only by the port's idle limit of 4,095 cycles. The
-  // first word of the next read-out is held back longer than that, so the
-  // two read-outs never share a frame.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       offset       <= '0;

@@ -16,9 +16,8 @@ module rrh_snapshot_readout
   input  logic [33:0]            capture_entry,
   output logic                   capture_ready,
 
-  // dsp levels, synchronized
+  // Capture running level, synchronized
   input  logic                   capture_alive,
-  input  logic                   reset_aborted,
 
   // Controller
   input  logic                   memory_ready,
@@ -43,8 +42,7 @@ module rrh_snapshot_readout
   input  logic                   readout_ready,
   input  logic [$clog2(FIFO_DEPTH):0] readout_level,
 
-  output logic                   busy,
-  output logic                   busy_level         // busy from a register, for dsp
+  output logic                   busy
 );
 
   localparam int unsigned LEVEL_W  = $clog2(FIFO_DEPTH) + 1;
@@ -76,12 +74,17 @@ module rrh_snapshot_readout
   typedef enum logic [1:0] {IDLE, MARK_OFFSET, MARK_TIME, RUN} state_e;
 
   state_e      state;
-  logic        refused, aborted, since_reset, capture_running;
+  logic        refused, aborted, cut, capture_running;
   logic [22:0] offset;
   logic [23:0] length, remaining;
   logic [31:0] first_time;
   logic [3:0]  in_flight;
   logic        interlock_open, room;
+
+  // Configuration clears the copy of busy, which no reset touches
+  /* verilator lint_off PROCASSINIT */
+  logic busy_kept = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign busy = state != IDLE;
 
@@ -163,7 +166,7 @@ module rrh_snapshot_readout
   // Register accesses
   logic [7:0]  address;
   logic [31:0] wdata, rdata;
-  logic        access, known, start, stop, start_accept, abort;
+  logic        access, known, start, stop, start_accept, abort, finish;
 
   assign address      = reg_req.addr[7:0];
   assign wdata        = reg_req.wdata;
@@ -182,8 +185,7 @@ module rrh_snapshot_readout
       READ_OFFSET:   rdata = {9'd0, offset};
       READ_LENGTH:   rdata = {8'd0, length};
       READ_CMD:      rdata = '0;
-      READ_STATUS:   rdata = {27'd0, state == RUN && !interlock_open, memory_ready,
-                              aborted || (since_reset && reset_aborted), refused, busy};
+      READ_STATUS:   rdata = {27'd0, state == RUN && !interlock_open, memory_ready, aborted || cut, refused, busy};
       READ_POSITION: rdata = {9'd0, read_address};
       CAPTURE_WORDS: rdata = {9'd0, write_address};
       default:       known = 1'b0;
@@ -211,21 +213,19 @@ module rrh_snapshot_readout
   logic mark_push;
 
   assign mark_push = (state == MARK_OFFSET || state == MARK_TIME) && in_flight == 0;
+  assign finish    = read_take && remaining == 24'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= IDLE;
       refused      <= 1'b0;
       aborted      <= 1'b0;
-      since_reset  <= 1'b1;
       remaining    <= '0;
       in_flight    <= '0;
       read_restart <= 1'b0;
       read_start   <= '0;
-      busy_level   <= 1'b0;
     end else begin
       read_restart <= start_accept;
-      busy_level   <= busy;
       in_flight    <= in_flight + 4'(read_take) - 4'(data_valid);
 
       if (start) refused <= !start_accept;
@@ -233,7 +233,6 @@ module rrh_snapshot_readout
       if (start_accept) begin
         state       <= MARK_OFFSET;
         aborted     <= 1'b0;
-        since_reset <= 1'b0;
         remaining   <= length;
         read_start  <= offset;
       end
@@ -242,7 +241,7 @@ module rrh_snapshot_readout
 
       if (read_take) begin
         remaining <= remaining - 1'b1;
-        if (remaining == 24'd1) state <= IDLE;
+        if (finish) state <= IDLE;
       end
 
       if (stop && busy) state <= IDLE;
@@ -253,6 +252,17 @@ module rrh_snapshot_readout
       end
     end
   end
+
+  // Keep a copy of busy through an sdram reset
+  // The copy has no reset and changes only with the state's own starts and
+  // ends. After a reset that met a running read-out it stays set while busy
+  // is low, which reads as aborted until the next accepted start.
+  always_ff @(posedge clk) begin
+    if (start_accept)                            busy_kept <= 1'b1;
+    else if (finish || (stop && busy) || abort) busy_kept <= 1'b0;
+  end
+
+  assign cut = busy_kept && !busy;
 
   // Write the read-out FIFO
   assign readout_valid = data_valid || mark_push;

@@ -60,7 +60,7 @@ task automatic registers_test();
   result_t     result;
   logic [7:0]  rw_offsets [5] = '{SNAP_CTRL, SNAP_START_TIME, SNAP_LENGTH, READ_OFFSET, READ_LENGTH};
   logic [31:0] masks      [5] = '{32'h7, 32'hFFFF_FFFF, 32'h3F_FFFF, 32'h7F_FFFF, 32'hFF_FFFF};
-  logic [7:0]  bad_offsets [4] = '{8'h08, 8'h7F, 8'h86, 8'hFF};
+  logic [7:0]  bad_offsets [4] = '{8'h09, 8'h7F, 8'h86, 8'hFF};
 
   begin_test("registers");
 
