@@ -23,6 +23,7 @@ include mk/test.mk
 include mk/flow.mk
 -include mk/model.mk
 include mk/rates.mk
+include mk/netlist.mk
 
 .PHONY: help
 help:

@@ -66,6 +66,9 @@ CI runs `.ci/run`, which installs the Debian packages, picks a python3 that has 
 | `make results` | Rebuilds every recorded result from committed files |
 | `make model` | Protocol model checks with rumur |
 | `make rates [RATES_ARGS="+frames=64 +capture_periods=3072"]` | Streams all four channels both ways through the whole image in Verilator for about 22 ms, with a capture and its read-out, and checks the measured frame, byte, sample, SDRAM write and read-out rates against the documents' figures (tb/rates). Writes a record to runs/&lt;date&gt;-rates/, outside CI |
+| `make netlist-smoke [NETLIST_TEST=stream_all_channels] [NETLIST_V=<netlist.v>]` | Runs one top-level test on the synthesized netlist of the whole image, with the installed Yosys' ECP5 cell models and the models in tb/netlist for the cells that Yosys only declares, outside CI |
+| `make hold LOG=<seedN.log> [REPORT=<seedN.report.json>] [SDF=<seedN.sdf>]` | Fails on any hold violation in a routed nextpnr log, and on a log without a timing analysis after routing. With an SDF file it also checks hold with every clock path traced through the fabric (scripts/check_hold.py, tb/hold) |
+| `make hold-demo` | Routes the test design of tb/hold with a planted clock skew and shows that the log check catches it on fabric clocks only and the SDF check on global clocks too |
 
 Every nextpnr option is set in flow/nextpnr.mk and nowhere else. The constraint check reads that file, so an option added elsewhere is reported as a failure.
 
