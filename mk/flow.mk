@@ -55,9 +55,10 @@ $(PNR_DIR)/seed%.exit: FORCE
 	@mkdir -p $(PNR_DIR)
 	@$(STAGE) $(PNR_MODE)-seed$* --stamp $(PNR_DIR)/seed$*.stamp --in $(SYNTH_JSON) --in constraints --key "$(NEXTPNR_$(PNR_VARIANT))" \
 	    --out $(PNR_DIR)/seed$*.json --out $(PNR_DIR)/seed$*.config --out $(PNR_DIR)/seed$*.report.json \
-	    --out $(PNR_DIR)/seed$*.log --log $(PNR_DIR)/seed$*.stdout \
+	    --out $(PNR_DIR)/seed$*.sdf --out $(PNR_DIR)/seed$*.log --log $(PNR_DIR)/seed$*.stdout \
 	    -- nextpnr-ecp5 $(NEXTPNR_$(PNR_VARIANT)) --seed $* --json $(SYNTH_JSON) --write $(PNR_DIR)/seed$*.json \
-	       --textcfg $(PNR_DIR)/seed$*.config --report $(PNR_DIR)/seed$*.report.json -l $(PNR_DIR)/seed$*.log -q; \
+	       --textcfg $(PNR_DIR)/seed$*.config --report $(PNR_DIR)/seed$*.report.json --sdf $(PNR_DIR)/seed$*.sdf \
+	       -l $(PNR_DIR)/seed$*.log -q; \
 	  echo $$? > $@
 	@rm -f $(PNR_DIR)/seed$*.bit.exit
 	@if [ "$$(cat $@)" = 0 ]; then \

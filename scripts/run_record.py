@@ -304,6 +304,37 @@ def crossing_section(folder, seed, options):
     return lines, result.passed
 
 
+def hold_section(folder, runs):
+    """Run record lines for the hold check of every seed, and the seeds that passed it."""
+    lines = ["", "## Hold", "",
+             "nextpnr-ecp5 prints hold violations after routing but counts no routing delay on a global clock, "
+             "so each finished seed is also checked from its SDF file, with every clock path traced through the "
+             "fabric (scripts/check_hold.py). The skew of the global network itself is in neither.", "",
+             "| Seed | Result | Worst SDF hold slack (ns) | Rerun |", "|---|---|---|---|"]
+    passed = set()
+    for run in runs:
+        seed = run["seed"]
+        log, report, sdf = (folder / f"seed{seed}.{ext}" for ext in ("log", "report.json", "sdf"))
+        rerun = f"`make hold LOG={log} REPORT={report} SDF={sdf}`"
+        if not run["finished"]:
+            lines.append(f"| {seed} | not checked, nextpnr did not finish | | {rerun} |")
+            continue
+        command = [sys.executable, str(pathlib.Path(__file__).parent / "check_hold.py"), str(log),
+                   "--report", str(report), "--sdf", str(sdf)]
+        result = subprocess.run(command, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        slacks = [float(m) for m in re.findall(r"SDF: slack (-?[\d.]+) ns", output)]
+        worst = f"{min(slacks):.3f}" if slacks else "none"
+        verdict = "pass" if result.returncode == 0 else "FAIL: " + "; ".join(
+            line.replace("check_hold: ", "") for line in output.splitlines()
+            if line.startswith("check_hold: ") and "FAIL" not in line and "reading" not in line
+            and "SDF: slack" not in line and "line " not in line)[:300]
+        if result.returncode == 0:
+            passed.add(seed)
+        lines.append(f"| {seed} | {verdict} | {worst} | {rerun} |")
+    return lines, passed
+
+
 def command_pnr(args):
     folder = pathlib.Path(args.dir)
     seeds = args.seeds.split()
@@ -374,8 +405,8 @@ def command_pnr(args):
             else:
                 cells.append("none")
         lines.append(f"| {name} | {constraint:.2f} | " + " | ".join(cells) + " |")
-    lines += ["", "Hold time is not reported by this nextpnr-ecp5 version, so hold is unchecked here. "
-              "nextpnr does not time the pins either. The I/O budgets are calculated in the specification."]
+    lines += ["", "Hold is checked per seed in section Hold. nextpnr does not time the pins, and the I/O budgets "
+              "are calculated in the specification."]
 
     # Utilisation and multipliers per half
     lines += ["", "## Utilisation", "", f"Seed {committed['seed']}:", "",
@@ -412,7 +443,9 @@ def command_pnr(args):
         for delay, source, sink, start, end, levels in worst_paths(committed["report"]):
             lines.append(f"| {delay:.2f} | {source} | {sink} | `{start}` | `{end}` | {levels} |")
 
-    # Clock crossings
+    # Hold and clock crossings
+    section, hold_passed = hold_section(folder, runs)
+    lines += section
     section, crossings_passed = crossing_section(folder, committed["seed"], args.options)
     lines += section
 
@@ -452,7 +485,9 @@ def command_pnr(args):
     print(f"crossings on seed {committed['seed']}: {'pass' if crossings_passed else 'FAIL'}")
     if diag:
         return 0 if all(run["finished"] for run in runs) else 1
-    good = committed["closed"] and len(closed) >= 2 and all(run["bitstream"] for run in closed) and crossings_passed
+    print(f"hold: seeds {' '.join(sorted(hold_passed)) or 'none'} passed")
+    good = (committed["closed"] and len(closed) >= 2 and all(run["bitstream"] for run in closed) and crossings_passed
+            and all(run["seed"] in hold_passed for run in closed))
     print(f"pnr: {len(closed)} passed, {len(runs) - len(closed)} failed")
     return 0 if good else 1
 
