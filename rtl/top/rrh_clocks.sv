@@ -77,7 +77,8 @@ module rrh_clocks #(
     .CLKOP_ENABLE ("ENABLED"),
     .CLKOP_CPHASE (DSP_OUTPUT_DIV / 2),
     .CLKOP_FPHASE (0),
-    .FEEDBK_PATH  ("CLKOP")
+    .FEEDBK_PATH  ("CLKOP"),
+    .PLLRST_ENA   ("ENABLED")
   ) u_pll_dsp (
     .CLKI (mid_clk), .CLKFB (dsp_clk), .RST (dsp_pll_rst), .STDBY (1'b0),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),

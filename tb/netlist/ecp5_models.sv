@@ -38,13 +38,13 @@ module EHXPLLL #(
   endfunction
 
   // Refuse settings that the model does not follow
-  // An enabled RST input would hold the outputs, which the model never does.
+  // An enabled RST input only drops LOCK here, and the outputs keep running.
   initial begin
     if (FREQUENCY_PIN_CLKI.atoreal() <= 0.0)
       $fatal(1, "EHXPLLL %m: no FREQUENCY_PIN_CLKI parameter; write the netlist with tb/netlist/write_netlist.tcl");
     if (FEEDBK_PATH != "CLKOP") $fatal(1, "EHXPLLL %m: feedback path %s is not modelled", FEEDBK_PATH);
-    if (PLLRST_ENA != "DISABLED" || STDBY_ENABLE != "DISABLED" || DPHASE_SOURCE != "DISABLED")
-      $fatal(1, "EHXPLLL %m: reset, standby and dynamic phase inputs are not modelled");
+    if (STDBY_ENABLE != "DISABLED" || DPHASE_SOURCE != "DISABLED")
+      $fatal(1, "EHXPLLL %m: standby and dynamic phase inputs are not modelled");
   end
 
   // Run the enabled outputs
@@ -68,11 +68,20 @@ module EHXPLLL #(
     if (CLKOS3_ENABLE == "ENABLED") forever #(half_period_ps(CLKOS3_DIV) * 1ps) CLKOS3 = ~CLKOS3;
   end
 
-  // Lock a fixed time after start
+  // Lock a fixed time after start and after each release of an enabled RST
   initial begin
-    LOCK = 1'b0;
-    #(LOCK_TIME);
-    LOCK = 1'b1;
+    realtime released_at;
+    LOCK        = 1'b0;
+    released_at = 0;
+    forever begin
+      #(1ns);
+      if (PLLRST_ENA == "ENABLED" && RST !== 1'b0) begin
+        LOCK        = 1'b0;
+        released_at = $realtime;
+      end else if ($realtime - released_at >= LOCK_TIME) begin
+        LOCK = 1'b1;
+      end
+    end
   end
 
   assign INTLOCK  = LOCK;
