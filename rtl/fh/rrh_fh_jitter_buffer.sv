@@ -14,6 +14,7 @@ module rrh_fh_jitter_buffer
   input  logic [13:0]              present_delay,
 
   output logic [1:0]               downlink_valid,
+  output logic [1:0]               downlink_held,    // valid of the held sample, between strobes too
   output iq12_t [1:0]              downlink_data,
   output logic [1:0]               downlink_underrun,
 
@@ -229,6 +230,7 @@ module rrh_fh_jitter_buffer
 
   // Present each sample at the next even strobe
   assign downlink_valid    = (grid.strobe && grid.even) ? result_valid : 2'b00;
+  assign downlink_held     = result_valid;
   assign downlink_data     = result_data;
   assign downlink_underrun = (grid.strobe && grid.even) ? result_underrun : 2'b00;
 

@@ -64,6 +64,7 @@ module rrh_fh_port
   // Jitter buffer read side toward the transmit chains, 15.36 Msps
   // The read for even grid time N is presented at the strobe of N + 2.
   output logic [1:0]         downlink_valid,
+  output logic [1:0]         downlink_held,
   output iq12_t [1:0]        downlink_data,
   output logic [1:0]         downlink_underrun,
 
@@ -432,6 +433,7 @@ module rrh_fh_port
     .grid              (grid),
     .present_delay     (present_delay),
     .downlink_valid    (downlink_valid),
+    .downlink_held     (downlink_held),
     .downlink_data     (downlink_data),
     .downlink_underrun (downlink_underrun),
     .write_clk         (eth_rx_clk),

@@ -502,6 +502,7 @@ module rrh_top
 
   // Sample ports, A for channels 0 and 1, B for 2 and 3
   logic [3:0]        receive_valid, transmit_valid, uplink_valid, downlink_valid, chain_tx_valid, port_tx_valid;
+  logic [3:0]        downlink_held;
   iq12_t [3:0]       receive_data, transmit_data, uplink_data, downlink_data, chain_tx_data, port_tx_data;
   logic [3:0][15:0]  uplink_gain;
   logic [1:0][15:0]  port_phase, slip_count;
@@ -597,7 +598,7 @@ module rrh_top
       .grid             (channel_grid[c]),
       .reg_req          (tx_reg_req[c]),
       .reg_rsp          (tx_reg_rsp[c]),
-      .in_valid         (downlink_valid[c]),
+      .in_valid         (downlink_held[c]),
       .in_data          (downlink_data[c]),
       .cfr_valid        (cfr_in_valid[c]),
       .cfr_data         (cfr_in_data[c]),
@@ -714,6 +715,7 @@ module rrh_top
       .time_locked            (time_locked),
       .time_holdover          (time_holdover),
       .downlink_valid         (downlink_valid[2*p +: 2]),
+      .downlink_held          (downlink_held[2*p +: 2]),
       .downlink_data          (downlink_data[2*p +: 2]),
       .downlink_underrun      (downlink_underrun_port[p]),
       .ctl_clk                (ctl_clk),
