@@ -48,6 +48,9 @@ module rrh_control
   output logic [1:0]         trx_spi_mosi,
   input  logic [1:0]         trx_spi_miso,      // pins, asynchronous
   output logic [1:0]         trx_reset_n,
+  output logic [7:0]         dac_divider,       // DAC_CTRL fields, to the time base
+  output logic [7:0]         dac_prefix,
+  output logic [5:0]         dac_length,
   input  logic               dac_busy,          // TCXO DAC transfer running
 
   // PHY management
@@ -125,20 +128,23 @@ module rrh_control
 
   // Serial masters
   rrh_control_serial u_serial (
-    .clk      (clk),
-    .rst      (rst),
-    .path_rst (path_rst),
-    .req      (bus_req[1]),
-    .rsp      (bus_rsp[1]),
-    .spi_clk  (trx_spi_clk),
-    .spi_cs_n (trx_spi_cs_n),
-    .spi_mosi (trx_spi_mosi),
-    .spi_miso (trx_spi_miso),
-    .dac_busy (dac_busy),
-    .mdc      (mdc),
-    .mdio_out (mdio_out),
-    .mdio_oe  (mdio_oe),
-    .mdio_in  (mdio_in)
+    .clk         (clk),
+    .rst         (rst),
+    .path_rst    (path_rst),
+    .req         (bus_req[1]),
+    .rsp         (bus_rsp[1]),
+    .spi_clk     (trx_spi_clk),
+    .spi_cs_n    (trx_spi_cs_n),
+    .spi_mosi    (trx_spi_mosi),
+    .spi_miso    (trx_spi_miso),
+    .dac_divider (dac_divider),
+    .dac_prefix  (dac_prefix),
+    .dac_length  (dac_length),
+    .dac_busy    (dac_busy),
+    .mdc         (mdc),
+    .mdio_out    (mdio_out),
+    .mdio_oe     (mdio_oe),
+    .mdio_in     (mdio_in)
   );
 
 endmodule

@@ -15,6 +15,9 @@ module rrh_control_serial
   output logic [1:0]  spi_mosi,
   input  logic [1:0]  spi_miso,
 
+  output logic [7:0]  dac_divider,    // DAC_CTRL, to the time base
+  output logic [7:0]  dac_prefix,
+  output logic [5:0]  dac_length,
   input  logic        dac_busy,
 
   output logic        mdc,
@@ -84,11 +87,6 @@ module rrh_control_serial
     .mdio_oe     (mdio_oe),
     .mdio_in     (mdio_in)
   );
-
-  // DAC settings
-  // The time base drives the DAC with the reset values of these fields.
-  logic [7:0] dac_divider, dac_prefix;
-  logic [5:0] dac_length;
 
   // Decode the block
   always_ff @(posedge clk or posedge rst) begin

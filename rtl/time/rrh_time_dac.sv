@@ -1,12 +1,13 @@
 // TCXO DAC SPI master
 
-module rrh_time_dac #(
-  parameter int unsigned DIVIDER = 1,        // SCLK is ctl / (2 x (DIVIDER + 1)), 0 acts as 1
-  parameter logic [7:0]  PREFIX  = 8'h00,
-  parameter int unsigned LENGTH  = 24        // low bits of {PREFIX, code} sent
-) (
+module rrh_time_dac (
   input  logic        clk,
   input  logic        rst,
+
+  // DAC_CTRL, taken when a frame starts
+  input  logic [7:0]  divider,               // SCLK is ctl / (2 x (divider + 1)), 0 acts as 1
+  input  logic [7:0]  prefix,
+  input  logic [5:0]  length,                // low bits of {prefix, code} sent
 
   input  logic        send,
   input  logic [15:0] value,
@@ -17,23 +18,19 @@ module rrh_time_dac #(
   output logic        mosi
 );
 
-  localparam int unsigned HALF    = (DIVIDER == 0 ? 1 : DIVIDER) + 1;
-  localparam int unsigned COUNT_W = $clog2(HALF + 1);
   localparam int unsigned FRAME_W = 24;
-  localparam int unsigned INDEX_W = $clog2(2 * LENGTH + 3);
 
-  if (LENGTH < 1 || LENGTH > FRAME_W) begin : g_bad_length
-    $error("rrh_time_dac: LENGTH must be 1 to 24");
-  end
+  // Pick a frame bit, zero above bit 23, so that a length over 24 leads with zeros
+  function automatic logic frame_bit(input logic [FRAME_W-1:0] word, input logic [5:0] index);
+    return index < 6'(FRAME_W) ? word[index[4:0]] : 1'b0;
+  endfunction
 
-  logic                 pending, busy;
-  logic [15:0]          pending_value;
-  logic [FRAME_W-1:0]   shift;
-  logic [COUNT_W-1:0]   half_count;
-  logic [INDEX_W-1:0]   half_index;
-  logic [FRAME_W-1:0]   frame;
-
-  assign frame = FRAME_W'({PREFIX, pending_value} << (FRAME_W - LENGTH));
+  logic               pending, busy;
+  logic [15:0]        pending_value;
+  logic [FRAME_W-1:0] frame;
+  logic [7:0]         half_last, half_count;
+  logic [6:0]         half_index, half_end;
+  logic [5:0]         position;
 
   // Keep only the newest code
   always_ff @(posedge clk or posedge rst) begin
@@ -49,13 +46,18 @@ module rrh_time_dac #(
   end
 
   // Shift the frame out, MSB first, MOSI changing on the falling edge
+  // Half periods 0 to 2 x length - 1 carry the SCLK edges, the next one ends
+  // the frame with CS and the one after it keeps CS high before the next frame.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy       <= 1'b0;
       sent       <= 16'h8000;
-      shift      <= '0;
+      frame      <= '0;
+      half_last  <= '0;
+      half_end   <= '0;
       half_count <= '0;
       half_index <= '0;
+      position   <= '0;
       sclk       <= 1'b0;
       cs_n       <= 1'b1;
       mosi       <= 1'b0;
@@ -63,24 +65,27 @@ module rrh_time_dac #(
       if (pending) begin
         busy       <= 1'b1;
         sent       <= pending_value;
-        shift      <= frame;
-        mosi       <= frame[FRAME_W-1];
+        frame      <= {prefix, pending_value};
+        half_last  <= divider == 8'd0 ? 8'd1 : divider;
+        half_end   <= {length, 1'b0};
+        position   <= length - 1'b1;
+        mosi       <= frame_bit({prefix, pending_value}, length - 1'b1);
         cs_n       <= 1'b0;
         half_count <= '0;
         half_index <= '0;
       end
-    end else if (half_count != COUNT_W'(HALF - 1)) begin
+    end else if (half_count != half_last) begin
       half_count <= half_count + 1'b1;
     end else begin
       half_count <= '0;
       half_index <= half_index + 1'b1;
-      if (half_index < INDEX_W'(2 * LENGTH)) begin
+      if (half_index < half_end) begin
         sclk <= !half_index[0];
-        if (half_index[0] && half_index != INDEX_W'(2 * LENGTH - 1)) begin
-          shift <= shift << 1;
-          mosi  <= shift[FRAME_W-2];
+        if (half_index[0] && half_index != half_end - 1'b1) begin
+          position <= position - 1'b1;
+          mosi     <= frame_bit(frame, position - 1'b1);
         end
-      end else if (half_index == INDEX_W'(2 * LENGTH)) begin
+      end else if (half_index == half_end) begin
         cs_n <= 1'b1;
       end else begin
         busy <= 1'b0;

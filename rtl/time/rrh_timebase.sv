@@ -22,6 +22,11 @@ module rrh_timebase
   output logic        dac_cs_n,
   output logic        dac_mosi,
 
+  // DAC_CTRL fields
+  input  logic [7:0]  dac_divider,
+  input  logic [7:0]  dac_prefix,
+  input  logic [5:0]  dac_length,
+
   // Sample grid, dsp domain
   input  logic        clk,
   input  logic        rst,               // global reset, re-seeds the grid
@@ -117,23 +122,21 @@ module rrh_timebase
   );
 
   // TCXO DAC
-  // The divider, prefix and length are the DAC_CTRL reset values.
   logic        dac_send, dac_startup;
   logic [15:0] dac_value, dac_code;
 
-  rrh_time_dac #(
-    .DIVIDER (1),
-    .PREFIX  (8'h00),
-    .LENGTH  (24)
-  ) u_dac (
-    .clk   (ctl_clk),
-    .rst   (ctl_rst),
-    .send  (dac_send),
-    .value (dac_value),
-    .sent  (dac_code),
-    .sclk  (dac_sclk),
-    .cs_n  (dac_cs_n),
-    .mosi  (dac_mosi)
+  rrh_time_dac u_dac (
+    .clk     (ctl_clk),
+    .rst     (ctl_rst),
+    .divider (dac_divider),
+    .prefix  (dac_prefix),
+    .length  (dac_length),
+    .send    (dac_send),
+    .value   (dac_value),
+    .sent    (dac_code),
+    .sclk    (dac_sclk),
+    .cs_n    (dac_cs_n),
+    .mosi    (dac_mosi)
   );
 
   // Register block, offsets 0x00 to 0x7F

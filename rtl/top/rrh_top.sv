@@ -269,6 +269,8 @@ module rrh_top
   logic                 mdio_out, mdio_oe;
 
   logic [31:0]          ctl_stamp;
+  logic [7:0]           dac_divider, dac_prefix;
+  logic [5:0]           dac_length;
 
   rrh_control #(.FOLD(FOLD)) u_control (
     .clk                  (ctl_clk),
@@ -300,6 +302,9 @@ module rrh_top
     .trx_spi_mosi         (trx_spi_mosi),
     .trx_spi_miso         ({b_spi_miso, a_spi_miso}),
     .trx_reset_n          (trx_reset_n),
+    .dac_divider          (dac_divider),
+    .dac_prefix           (dac_prefix),
+    .dac_length           (dac_length),
     .dac_busy             (~dac_cs_n),
     .mdc                  (mdc),
     .mdio_out             (mdio_out),
@@ -487,6 +492,9 @@ module rrh_top
     .dac_sclk      (dac_sclk),
     .dac_cs_n      (dac_cs_n),
     .dac_mosi      (dac_mosi),
+    .dac_divider   (dac_divider),
+    .dac_prefix    (dac_prefix),
+    .dac_length    (dac_length),
     .clk           (dsp_clk),
     .rst           (dsp_global_rst),
     .reg_req       (time_dsp_reg_req),

@@ -18,6 +18,7 @@ module tb_timebase;
   localparam int     ROWS_MAX  = 128;
 
   // Register offsets in the time block, ctl
+  localparam logic [7:0] LOOP_CTRL        = 8'h00;
   localparam logic [7:0] TIME_CMD         = 8'h01;
   localparam logic [7:0] TIME_SECONDS     = 8'h02;
   localparam logic [7:0] TIME_CYCLES      = 8'h03;
@@ -28,6 +29,7 @@ module tb_timebase;
   localparam logic [7:0] LOOP_KP          = 8'h08;
   localparam logic [7:0] LOOP_KI          = 8'h09;
   localparam logic [7:0] DAC_CODE         = 8'h0A;
+  localparam logic [7:0] DAC_MANUAL       = 8'h0B;
   localparam logic [7:0] LOOP_SLEW        = 8'h0E;
   localparam logic [7:0] STREAM           = 8'h0F;
   localparam logic [7:0] LOOP_FREQ_GAIN   = 8'h11;
@@ -303,7 +305,7 @@ module tb_timebase;
     int expected [$];
     for (int s = 0; s <= upto; s++) if (row_sent[s] != 0) expected.push_back(row_code[s]);
     for (int side = 0; side < 2; side++) begin
-      logic [23:0] words [$];
+      logic [31:0] words [$];
       longint      times [$];
       int          index, bad;
       string       first;
@@ -313,11 +315,11 @@ module tb_timebase;
       first = "";
       foreach (words[w]) begin
         // One code at power-up, before the first edge, is allowed
-        if (w == 0 && words[w] == 24'h008000 && (side == 0 ? env4.dac_times[0] : env3.dac_times[0]) < ctl_ps(FIRST_PPS))
+        if (w == 0 && words[w] == 32'h8000 && (side == 0 ? env4.dac_times[0] : env3.dac_times[0]) < ctl_ps(FIRST_PPS))
           continue;
-        if (index >= expected.size() || words[w] != {8'h00, 16'(expected[index])}) begin
+        if (index >= expected.size() || words[w] != {16'd0, 16'(expected[index])}) begin
           if (bad == 0) first = $sformatf("word %0d is %h, expected %h", w, words[w],
-                                          index < expected.size() ? {8'h00, 16'(expected[index])} : 24'hxxxxxx);
+                                          index < expected.size() ? {16'd0, 16'(expected[index])} : 32'hxxxxxxxx);
           bad++;
         end
         index++;
@@ -328,6 +330,76 @@ module tb_timebase;
     end
     check(env4.sclk_errors == 0 && env3.sclk_errors == 0 && env4.mosi_errors == 0 && env3.mosi_errors == 0,
           $sformatf("%s: DAC frames of 24 bits at 10 MHz, MOSI moving on falling SCLK (%0d %0d %0d %0d errors)", text,
+                    env4.sclk_errors, env3.sclk_errors, env4.mosi_errors, env3.mosi_errors));
+  endtask
+
+  // Drive DAC_CTRL at both folds
+  function automatic void dac_settings(input logic [7:0] divider, input logic [7:0] prefix, input logic [5:0] length);
+    env4.dac_divider = divider;
+    env4.dac_prefix  = prefix;
+    env4.dac_length  = length;
+    env3.dac_divider = divider;
+    env3.dac_prefix  = prefix;
+    env3.dac_length  = length;
+  endfunction
+
+  // Set the frame format that the monitors expect
+  function automatic void dac_expect(input longint half_ps, input int bits);
+    env4.dac_half_ps    = half_ps;
+    env4.dac_frame_bits = bits;
+    env3.dac_half_ps    = half_ps;
+    env3.dac_frame_bits = bits;
+  endfunction
+
+  // Wait until both folds have sent a number of frames
+  task automatic dac_wait(input int frames, input string text);
+    for (int c = 0; c < 20_000 && !(env4.dac_words.size() >= frames && env3.dac_words.size() >= frames); c++)
+      @(posedge ctl_clk);
+    check(env4.dac_words.size() >= frames && env3.dac_words.size() >= frames, $sformatf("%s: frame sent", text));
+  endtask
+
+  // DAC_CTRL formats, each taken when its frame starts
+  task automatic dac_format_checks();
+    logic [31:0] want_word [3];
+    int          want_bits [3];
+    int          first;
+
+    want_word = '{32'h0000_8000, 32'h0005_5A5A, 32'h003C_1234};
+    want_bits = '{24, 20, 30};
+    first     = env4.dac_words.size();
+    check(env3.dac_words.size() == first, "both folds sent the same number of DAC frames");
+
+    // Hand the DAC to DAC_MANUAL, which is sent at once in the reset format
+    ctl_write(LOOP_CTRL, 32'h0, "LOOP_CTRL 0");
+    dac_wait(first + 1, "DAC_MANUAL 0x8000 in 24 bits at 10 MHz");
+
+    // Send 20 bits at 5 MHz, and change the fields while the frame runs
+    dac_settings(8'd3, 8'hA5, 6'd20);
+    dac_expect(100_000, 20);
+    ctl_write(DAC_MANUAL, 32'h5A5A, "DAC_MANUAL 0x5A5A");
+    wait (!env4.dac_cs_n && !env3.dac_cs_n);
+    dac_settings(8'd0, 8'h3C, 6'd30);
+    dac_wait(first + 2, "DAC_MANUAL 0x5A5A in 20 bits at 5 MHz");
+
+    // Send 30 bits at 10 MHz, six zeros ahead of the prefix
+    dac_expect(50_000, 30);
+    ctl_write(DAC_MANUAL, 32'h1234, "DAC_MANUAL 0x1234");
+    dac_wait(first + 3, "DAC_MANUAL 0x1234 in 30 bits at 10 MHz");
+    ctl_expect(DAC_CODE, 32'hFFFF, 32'h1234, "DAC_CODE after the last frame");
+
+    for (int f = 0; f < 3; f++) begin
+      for (int side = 0; side < 2; side++) begin
+        logic [31:0] word;
+        int          bits;
+        word = side == 0 ? env4.dac_words[first + f] : env3.dac_words[first + f];
+        bits = side == 0 ? env4.dac_lengths[first + f] : env3.dac_lengths[first + f];
+        check(word == want_word[f] && bits == want_bits[f],
+              $sformatf("fold %0d DAC frame %0d: %0d bits %h, expected %0d bits %h", side == 0 ? 4 : 3, f, bits, word,
+                        want_bits[f], want_word[f]));
+      end
+    end
+    check(env4.sclk_errors == 0 && env3.sclk_errors == 0 && env4.mosi_errors == 0 && env3.mosi_errors == 0,
+          $sformatf("DAC frames in the DAC_CTRL formats, MOSI moving on falling SCLK (%0d %0d %0d %0d errors)",
                     env4.sclk_errors, env3.sclk_errors, env4.mosi_errors, env3.mosi_errors));
   endtask
 
@@ -461,6 +533,7 @@ module tb_timebase;
     end
 
     ctl_expect(PPS_COUNT, 32'hFFFF_FFFF, 32'(edges), "PPS_COUNT counts every edge");
+    dac_format_checks();
     check(strobes_total > 400_000, $sformatf("%0d grid samples checked", strobes_total));
     finish("timebase");
   end

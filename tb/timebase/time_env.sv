@@ -55,6 +55,11 @@ module time_env
 
   initial reg_req = '0;
 
+  // DAC_CTRL fields, set by the bench
+  logic [7:0] dac_divider = 8'd1;
+  logic [7:0] dac_prefix  = 8'd0;
+  logic [5:0] dac_length  = 6'd24;
+
   rrh_timebase #(
     .FOLD              (FOLD),
     .TX_PIPELINE       (PIPELINE),
@@ -68,6 +73,9 @@ module time_env
     .dac_sclk           (dac_sclk),
     .dac_cs_n           (dac_cs_n),
     .dac_mosi           (dac_mosi),
+    .dac_divider        (dac_divider),
+    .dac_prefix         (dac_prefix),
+    .dac_length         (dac_length),
     .clk                (clk),
     .rst                (rst),
     .reg_req            (reg_req),
@@ -121,11 +129,15 @@ module time_env
   end
 
   // DAC words, MOSI taken at the rising SCLK edge
-  logic [23:0] dac_shift;
+  // The frames are checked against the half period and length that the bench expects.
+  logic [31:0] dac_shift;
   int          dac_bits, sclk_errors, mosi_errors;
   longint      last_sclk_fall, last_sclk_rise, cs_fall;
-  logic [23:0] dac_words [$];
+  logic [31:0] dac_words [$];
+  int          dac_lengths [$];
   longint      dac_times [$];
+  longint      dac_half_ps    = 50_000;
+  int          dac_frame_bits = 24;
 
   initial begin
     dac_bits       = 0;
@@ -141,9 +153,10 @@ module time_env
   initial in_frame = 1'b0;
 
   always @(negedge dac_cs_n) begin
-    dac_bits = 0;
-    cs_fall  = $time;
-    in_frame = 1'b1;
+    dac_shift = '0;
+    dac_bits  = 0;
+    cs_fall   = $time;
+    in_frame  = 1'b1;
   end
 
   // MOSI changes with the falling edge, so it has been stable for half a period at every rise
@@ -155,23 +168,24 @@ module time_env
 
   always @(posedge dac_sclk) begin
     if (!dac_cs_n) begin
-      dac_shift = {dac_shift[22:0], dac_mosi};
+      dac_shift = {dac_shift[30:0], dac_mosi};
       dac_bits++;
-      if (dac_bits > 1 && $time - last_sclk_rise != 100_000) sclk_errors++;
-      if (($time - (last_mosi > cs_fall ? last_mosi : cs_fall)) % 100_000 != 50_000) mosi_errors++;
+      if (dac_bits > 1 && $time - last_sclk_rise != 2 * dac_half_ps) sclk_errors++;
+      if (($time - (last_mosi > cs_fall ? last_mosi : cs_fall)) % (2 * dac_half_ps) != dac_half_ps) mosi_errors++;
     end
     last_sclk_rise = $time;
   end
 
   always @(negedge dac_sclk) begin
     last_sclk_fall = $time;
-    if (!dac_cs_n && $time - last_sclk_rise != 50_000) sclk_errors++;
+    if (!dac_cs_n && $time - last_sclk_rise != dac_half_ps) sclk_errors++;
   end
 
   always @(posedge dac_cs_n) begin
     if (in_frame) begin
-      if (dac_bits != 24) sclk_errors++;
+      if (dac_bits != dac_frame_bits) sclk_errors++;
       dac_words.push_back(dac_shift);
+      dac_lengths.push_back(dac_bits);
       dac_times.push_back($time);
     end
     in_frame = 1'b0;
