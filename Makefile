@@ -24,6 +24,7 @@ include mk/flow.mk
 -include mk/model.mk
 include mk/rates.mk
 include mk/netlist.mk
+include mk/signoff.mk
 
 .PHONY: help
 help:

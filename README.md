@@ -65,6 +65,8 @@ CI runs `.ci/run`, which installs the Debian packages, picks a python3 that has 
 | `make crossings REPORT=<report.json> [GRADE=8]` | Checks a routed design's clock crossings against the specification's table (scripts/check_crossings.py); every full run's record includes it |
 | `make results` | Rebuilds every recorded result from committed files |
 | `make model` | Protocol model checks with rumur |
+| `make coverage` | Builds and runs every testbench with Verilator line coverage, merges the results and writes a record to runs/&lt;date&gt;-coverage/ (scripts/coverage.py), outside CI |
+| `make icarus` | Runs the whole image in Icarus from power-up through the reset sequence and checks the pins against the Interface document's reset values, with uninitialised registers at X (tb/icarus), outside CI |
 | `make rates [RATES_ARGS="+frames=64 +capture_periods=3072"]` | Streams all four channels both ways through the whole image in Verilator for about 22 ms, with a capture and its read-out, and checks the measured frame, byte, sample, SDRAM write and read-out rates against the documents' figures (tb/rates). Writes a record to runs/&lt;date&gt;-rates/, outside CI |
 | `make netlist-smoke [NETLIST_TEST=stream_all_channels] [NETLIST_V=<netlist.v>]` | Runs one top-level test on the synthesized netlist of the whole image, with the installed Yosys' ECP5 cell models and the models in tb/netlist for the cells that Yosys only declares, outside CI |
 | `make hold LOG=<seedN.log> [REPORT=<seedN.report.json>] [SDF=<seedN.sdf>]` | Fails on any hold violation in a routed nextpnr log, and on a log without a timing analysis after routing. With an SDF file it also checks hold with every clock path traced through the fabric (scripts/check_hold.py, tb/hold) |
