@@ -6,7 +6,9 @@ yosys -import
 # The source list starts with the ECP5 cell library as a -v file. read_slang
 # takes primitive parameters only from a SystemVerilog declaration, not from
 # a read_verilog -lib black box.
-read_slang -f $::env(SYNTH_SOURCES) --top $::env(SYNTH_TOP)
+# SYNTH_PARAMS sets top-level parameters, for example -G FOLD=3 for grade 7
+set params [expr {[info exists ::env(SYNTH_PARAMS)] ? $::env(SYNTH_PARAMS) : ""}]
+read_slang -f $::env(SYNTH_SOURCES) --top $::env(SYNTH_TOP) {*}$params
 hierarchy -check -top $::env(SYNTH_TOP)
 
 # Map to LUT4, carry, block RAM and multipliers

@@ -1,21 +1,32 @@
 # Synthesis, place and route, bitstream
 
 STAGE := $(PYTHON) scripts/stage.py
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_PARAMS ?=
 SYNTH_JSON := $(SYNTH_DIR)/$(TOP).json
 PACK_DIR := $(BUILD)/pack
 
-.PHONY: synth pack pnr pnr-diag pnr-run crossings ooc ooc-all model-figures results
+.PHONY: synth resources pack pnr pnr-diag pnr-run crossings ooc ooc-all model-figures results
 
 # Synthesize the whole design
 synth:
 	@$(PYTHON) scripts/rtl_sources.py --rtl $(RTL) --top $(TOP) --slang $(SYNTH_DIR)/sources.f
 	@SYNTH_SOURCES=$(SYNTH_DIR)/sources.f SYNTH_TOP=$(TOP) SYNTH_JSON=$(SYNTH_JSON) SYNTH_STAT=$(SYNTH_DIR)/stat.txt \
+	  SYNTH_PARAMS="$(SYNTH_PARAMS)" \
 	  $(STAGE) synth --stamp $(SYNTH_DIR)/synth.stamp --in $(RTL) --in $(SYNTH_DIR)/sources.f --in flow/synth.tcl \
-	    --key top=$(TOP) --key json=$(SYNTH_JSON) --out $(SYNTH_JSON) --out $(SYNTH_DIR)/stat.txt --log $(SYNTH_DIR)/warnings.log \
+	    --key top=$(TOP) --key json=$(SYNTH_JSON) --key "params=$(SYNTH_PARAMS)" --out $(SYNTH_JSON) --out $(SYNTH_DIR)/stat.txt --log $(SYNTH_DIR)/warnings.log \
 	    -- yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl \
 	  || { tail -n 30 $(SYNTH_DIR)/yosys.log; exit 1; }
 	@$(PYTHON) scripts/synth_report.py $(SYNTH_JSON) --top $(TOP) --log $(SYNTH_DIR)/yosys.log
+
+# Resources per unit at both folds
+# Fold 3 is the grade 7 image, synthesized only for its counts.
+resources:
+	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(BUILD)/synth-fold3 SYNTH_PARAMS="-G FOLD=3"
+	@$(PYTHON) scripts/synth_units.py --netlist $(SYNTH_JSON) --top $(TOP) --title "Fold 4 (grade 8)"
+	@echo
+	@$(PYTHON) scripts/synth_units.py --netlist $(BUILD)/synth-fold3/$(TOP).json --top $(TOP) --title "Fold 3 (grade 7)"
 
 # Pack for the device
 # --pack-only reads the LPF and places the I/O, but times nothing.
