@@ -13,6 +13,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 from rrh_model import frame as fr  # noqa: E402
+from rrh_model import rx  # noqa: E402
+from rrh_model import snapshot as sn  # noqa: E402
 from rrh_model import timebase as tb  # noqa: E402
 from rrh_model import top  # noqa: E402
 from rrh_model.top import FRAME_GRID, FRAME_STAMPS, Run, Scenario  # noqa: E402
@@ -120,8 +122,12 @@ def stop_after(run, slot):
 
 # Tests
 def stream_all_channels():
-    end = PINS_START + 16 * FRAME_GRID
-    scenario = base("stream_all_channels", end)
+    return stream_traffic("stream_all_channels", PINS_START + 16 * FRAME_GRID)
+
+
+def stream_traffic(name, end):
+    """All four channels both ways, with a few stalls, a bad FCS, a garbage copy, a runt and a wrong EtherType."""
+    scenario = base(name, end)
     last = last_stamp(end)
     skip = {(0, FIRST_DL + 5 * 240), (0, FIRST_DL + 6 * 240), (1, FIRST_DL + 8 * 240)}
     kinds = {(0, FIRST_DL + 10 * 240): "fcs"}
@@ -327,6 +333,119 @@ def reset_alone(domain):
     return scenario
 
 
+# Snapshot tests
+# A capture period with grid time T holds the receive chain outputs of stamp T - RX_PIPELINE / 2 - R or the
+# samples that the jitter buffers play at stamp T + TX_PIPELINE - D. TX_PIPELINE is a property of the image,
+# so the transmit words cover every stamp it can reach and the bench picks them by the register.
+# A capture is (source, SNAP_START_TIME, SNAP_LENGTH, sequence number of the first frame of its read-out), and
+# the model's frames are written for receive captures with a sequence number.
+RECEIVE, TRANSMIT = 0, 1
+PIPELINE_STAMPS = 256
+
+
+def snapshot_stream():
+    end = PINS_START + 25 * FRAME_GRID
+    scenario = stream_traffic("snapshot_stream", end)
+
+    # a missing frame on port 1 puts zeros inside the transmit capture
+    scenario.downlink = [d for d in scenario.downlink if (d.port, d.stamp) != (1, FIRST_DL + 12 * FRAME_STAMPS)]
+    scenario.expect["captures"] = [(RECEIVE, 10900, 300, 0), (TRANSMIT, 15000, 300, None)]
+    scenario.notes.append("a capture of the receive outputs and one of the transmit inputs while all four channels "
+                          "stream, each read out over port 0, and a stall of port 1 inside the transmit capture")
+    return scenario
+
+
+def snapshot_sdram_reset():
+    end = 2 * 23000
+    scenario = stream_traffic("snapshot_sdram_reset", end)
+    scenario.expect["captures"] = [(RECEIVE, 15200, 96, 0), (TRANSMIT, 20600, 200, None)]
+    scenario.notes.append("sdram resets in a capture and in a read-out, then a capture and its read-out")
+    return scenario
+
+
+def snapshot_clock_stop():
+    start = 11250
+    stop_slot = 2 * start + 200.3
+    cut = stop_after(power_up_run(1), stop_slot)
+    again = restart_run(cut.end, 600, POWER_UP[1], 10 ** 7)
+    ready = top.ready_frame(again, 0)
+    length = (ready + FRAME_GRID) // 2 - start
+    end = 2 * (start + length) + 4 * FRAME_GRID
+    scenario = base("snapshot_clock_stop", end, ((power_up_run(0),), (cut, again)))
+    scenario.downlink = downlink_stream(FIRST_DL, last_stamp(end))
+    scenario.expect["captures"] = [(RECEIVE, start, length, None)]
+    scenario.notes.append(f"DATA_CLK B stops for 600 samples at slot {stop_slot:.0f} in a capture of the receive "
+                          f"outputs, which ends a frame after the port restarts at slot {ready}")
+    return scenario
+
+
+def chain_periods(scenario, first, count):
+    """Receive chain outputs of stamps first to first + count - 1, as (count, 4, 2) periods."""
+    end_slot = math.ceil(scenario.end) + FRAME_GRID
+    last_frame = (end_slot // FRAME_GRID + 1) * FRAME_GRID
+    ports, _, _ = top.simulate_slots(scenario, FRAME_GRID, last_frame)
+    periods = np.zeros((count, 4, 2), dtype=np.int64)
+    outputs = np.arange(first, first + count) + top.STAMP_OFFSET
+    for port in ports:
+        index = top.rx_slots(port, 0, last_frame + FRAME_GRID)
+
+        # feed the chain as the model's expected results do, so that its cache serves both
+        chain_index = np.concatenate([np.full(top.RX_PORT_LATENCY, -1), index[:-top.RX_PORT_LATENCY]])
+        chain_lost = chain_index < 0
+        for channel in range(2):
+            i_rail, q_rail = top.rx_stimulus(port.index)[channel]
+            i_in = np.where(chain_lost, 0, i_rail[chain_index % top.RX_PERIOD])
+            q_in = np.where(chain_lost, 0, q_rail[chain_index % top.RX_PERIOD])
+            out_i, out_q, _, _ = top._cached("rx", (i_in, q_in, chain_lost),
+                                             lambda: rx.rx_chain(i_in, q_in, lost=chain_lost))
+            periods[:, 2 * port.index + channel, 0] = out_i[outputs]
+            periods[:, 2 * port.index + channel, 1] = out_q[outputs]
+    return periods
+
+
+def played_periods(scenario, first, count):
+    """Samples that the jitter buffers play at stamps first to first + count - 1, as (count, 4, 2) periods."""
+    stamps = [d.stamp for d in scenario.downlink]
+    low = min(stamps + [first]) - FRAME_STAMPS
+    high = max(stamps + [first + count]) + FRAME_STAMPS
+    periods = np.zeros((count, 4, 2), dtype=np.int64)
+    for port in (0, 1):
+        data = top.downlink_samples(scenario, port, low, high - low)
+        for channel in range(2):
+            periods[:, 2 * port + channel, :] = data[channel, :, first - low:first - low + count].T
+    return periods
+
+
+def write_captures(scenario, folder):
+    """snapshot.txt and capture.hex of a test with captures."""
+    lines = [f"# {scenario.name}: {note}" for note in scenario.notes]
+    words = []
+    for number, (source, start, length, sequence) in enumerate(scenario.expect["captures"]):
+        if source == RECEIVE:
+            shift = -(top.RX_PIPELINE // 2) - top.RX_DELAY
+            first, count = start + shift, length
+            periods = chain_periods(scenario, first, count)
+        else:
+            shift = -top.DL_DELAY
+            first, count = start + shift, length + PIPELINE_STAMPS
+            periods = played_periods(scenario, first, count)
+        packed = sn.pack(periods)
+        lines.append(f"capture {number} {source} {start} {length} {first} {count} {shift} {len(words)}")
+        words += [int(w) for w in packed]
+
+        # the model's frames of a read-out of the whole capture, for the bench's own packing
+        if source == RECEIVE and sequence is not None:
+            image = np.zeros(sn.MEMORY_WORDS, dtype=np.uint32)
+            image[:3 * length] = packed[:3 * length]
+            frames = sn.readout_frames(image, 0, 3 * length, start, sequence)
+            for index, item in enumerate(frames):
+                crc = int.from_bytes(sn.frame_bytes(item)[-4:], "little")
+                lines.append(f"frame {number} {index} {sequence + index} {crc:08x}")
+    header = "# Generated by model/gen_top.py. Do not edit; run python3 model/gen_top.py."
+    (folder / "snapshot.txt").write_text("\n".join([header] + lines) + "\n")
+    (folder / "capture.hex").write_text(header.replace("#", "//") + "\n" + "".join(f"{w:08x}\n" for w in words))
+
+
 # Time tests
 # They run in a build whose master second is SECOND_CYCLES ctl cycles. The loop acts once a second on
 # errors in whole ctl cycles, and the model's TCXO moves the phase by its frequency error times
@@ -414,7 +533,8 @@ TIME_TESTS = [time_pps_lock, time_holdover, time_reacquire]
 TESTS = [stream_all_channels, lambda: clock_stop(0), lambda: clock_stop(1), jitter_buffer_tag_wrap, slot_phases,
          slip_offset, latency_after_resets, rxc_fallback, agc_across_loss] + \
         [lambda d=d: reset_alone(d) for d in ("ctl", "dsp", "trx_a", "trx_b", "eth_tx", "eth_rx0", "eth_rx1",
-                                              "sdram")]
+                                              "sdram")] + \
+        [snapshot_stream, snapshot_sdram_reset, snapshot_clock_stop]
 
 
 # Writing
@@ -533,6 +653,8 @@ def write_test(scenario, folder, ul_pool, tx_pool, dl_pool, raw):
     header = [f"# Generated by model/gen_top.py. Do not edit; run python3 model/gen_top.py."]
     (folder / "scenario.txt").write_text("\n".join(header + lines) + "\n")
     (folder / "expected.txt").write_text("\n".join(header + ul_lines + tx_lines) + "\n")
+    if "captures" in scenario.expect:
+        write_captures(scenario, folder)
     return result
 
 
@@ -605,6 +727,16 @@ seconds. What follows the length of a second is scaled with it: the PPS edges ar
 second without an edge is found C / 2 cycles after its start, and HOLDOVER_SECONDS counts short
 seconds. The PPS pulse (200 ns), the DAC's SCLK and the loop's 24-cycle computation keep their real
 times.
+
+snapshot.txt and capture.hex, in the folders of the snapshot tests:
+  capture K SOURCE START LENGTH FIRST COUNT SHIFT POOL
+                                 capture K, armed with SNAP_START_TIME START and SNAP_LENGTH LENGTH, of the
+                                 receive outputs (SOURCE 0) or the transmit inputs (1); from word POOL on,
+                                 capture.hex holds the packed words of the COUNT source stamps from FIRST,
+                                 and period T takes source stamp T + SHIFT, plus TX_PIPELINE on the
+                                 transmit source
+  frame K N SEQ CRC              the model's FCS of frame N of a read-out of the whole of capture K from
+                                 word 0, with sequence number SEQ
 
 The pools, shared by every test, hold one line a stamp or slot: I and Q of the first channel, then of
 the second, 12 bits each. dl_pool.hex holds 240-line downlink payloads,

@@ -1,9 +1,11 @@
+--timescale 1ps/1ps
 rtl/pkg/rrh_pkg.sv
 rtl/pkg/rrh_dsp_pkg.sv
 rtl/pkg/rrh_cfr_pkg.sv
 rtl/fh/rrh_fh_pkg.sv
 rtl/sport/rrh_sport_pkg.sv
 +incdir+rtl/gen
++incdir+tb/top
 +libext+.sv
 -y rtl/top
 -y rtl/io
@@ -24,3 +26,5 @@ tb/top/tb_top_pkg.sv
 tb/top/tb_top_trx.sv
 tb/top/tb_top_phy.sv
 tb/top/tb_top.sv
+// The SDRAM model sets its own timescale, so it comes after every bench file
+tb/common/tb_sdram_model.sv

@@ -3,14 +3,17 @@
 module tb_top
   import tb_top_pkg::*;
 #(
-  parameter int unsigned FOLD         = 4,
-  parameter int unsigned BUFFER_TAG_W = 12,  // 1 or 2 lets jitter_buffer_tag_wrap wrap the tag in a short run
-  parameter string       UNIT         = "top",
-  parameter string       TESTS        = ""   // tests of this build, else tests.txt and the bench's own
+  parameter int unsigned FOLD              = 4,
+  parameter int unsigned BUFFER_TAG_W      = 12,          // 1 or 2 lets jitter_buffer_tag_wrap wrap the tag in a short run
+  parameter string       UNIT              = "top",
+  parameter string       TESTS             = "",          // tests of this build, else tests.txt and the bench's own
+  parameter int unsigned CYCLES_PER_SECOND = 40_000_000   // 5,000 lets the time tests run a second in 125 us
 );
 
   localparam int PPS_CYCLE   = 625;        // ctl cycle of the PPS edge, a multiple of the 125-cycle tick
   localparam int PROGRESS_US = 100;
+  localparam real SDRAM_TRIP_MIN = 6.64;   // ns, grade 8 read data round trip
+  localparam real SDRAM_TRIP_MAX = 10.91;
 
   // Pins
   logic        tcxo_clk = 1'b0;
@@ -25,6 +28,10 @@ module tb_top
   logic [3:0]  eth1_rxd, eth1_txd;
   wire         mdio;
   wire  [31:0] sdram_dq;
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
   logic        a_spi_clk, a_spi_cs_n, a_spi_mosi, a_spi_miso;
   logic        b_spi_clk, b_spi_cs_n, b_spi_mosi, b_spi_miso;
   logic        dac_sclk, dac_cs_n, dac_mosi, mdc;
@@ -39,7 +46,7 @@ module tb_top
   rrh_top dut (
 `else
   `define TB_TOP_DSP_CLK dut.u_clocks.dsp_clk
-  rrh_top #(.FOLD(FOLD), .BUFFER_TAG_W(BUFFER_TAG_W)) dut (
+  rrh_top #(.FOLD(FOLD), .BUFFER_TAG_W(BUFFER_TAG_W), .CYCLES_PER_SECOND(CYCLES_PER_SECOND)) dut (
 `endif
     .tcxo_clk     (tcxo_clk),
     .pps          (pps),
@@ -86,15 +93,15 @@ module tb_top
     .eth1_int_n   (1'b1),
     .mdc          (mdc),
     .mdio         (mdio),
-    .sdram_clk    (),
-    .sdram_cke    (),
-    .sdram_cs_n   (),
-    .sdram_ras_n  (),
-    .sdram_cas_n  (),
-    .sdram_we_n   (),
-    .sdram_ba     (),
-    .sdram_a      (),
-    .sdram_dqm    (),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dqm    (sdram_dqm),
     .sdram_dq     (sdram_dq),
     .pa_en        (),
     .lna_en       (),
@@ -139,6 +146,27 @@ module tb_top
     .tx_ctl   (eth1_tx_ctl),
     .txd      (eth1_txd),
     .rx_reset (dut.eth_rx_rst[1])
+  );
+
+  // SDRAM
+  // The model takes the FPGA's DQ pad enables by name, because the shared
+  // net cannot show the simulator a second driver.
+  tb_sdram_model #(.NAME("sdram")) u_sdram (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq),
+`ifdef RRH_NETLIST
+    .dq_oe (dut.\u_sdram_io.dq_drive )
+`else
+    .dq_oe (dut.u_sdram_io.dq_drive)
+`endif
   );
 
   // Record the domain resets, which place the expectations of the reset tests
@@ -267,9 +295,13 @@ module tb_top
     end
 
     // A full wrap of a production-width tag takes 2^25 stamps, so that test runs in the top_tag build
+    // The time tests plan 11 to 18 seconds of PPS edges, so they run in the top_time build with a short second.
     for (int n = names.size() - 1; n >= 0; n--) begin
       if (names[n] == "jitter_buffer_tag_wrap" && BUFFER_TAG_W > 2) begin
         $display("tb_top: jitter_buffer_tag_wrap runs in the top_tag build, whose BUFFER_TAG_W is 1");
+        names.delete(n);
+      end else if (timed(names[n]) && CYCLES_PER_SECOND == 40_000_000) begin
+        $display("tb_top: %s runs in the top_time build, whose CYCLES_PER_SECOND is 5000", names[n]);
         names.delete(n);
       end
     end
@@ -363,10 +395,17 @@ module tb_top
 
     // A time test needs the master second of its plan
     if (timed(test_name) && dut_second() != second_cycles) begin
-      needs.push_back($sformatf("the test needs a master second of %0d ctl cycles, and the time base of this build counts %0d; rrh_top passes no CYCLES_PER_SECOND to rrh_timebase, so no build of the top level has a shorter second", second_cycles, dut_second()));
+      needs.push_back($sformatf("the test needs a master second of %0d ctl cycles, and the time base of this build counts %0d; the time tests run in the top_time build", second_cycles, dut_second()));
       verdict();
       return;
     end
+
+    // Keep the SDRAM read data inside the grade 8 round trip of the SDRAM budget
+    if (u_sdram.clock_delay + u_sdram.T_OH + u_sdram.return_delay < SDRAM_TRIP_MIN
+        || u_sdram.clock_delay + u_sdram.T_AC + u_sdram.return_delay > SDRAM_TRIP_MAX)
+      fail($sformatf("SDRAM round trip %0.2f to %0.2f ns, outside the budget's %0.2f to %0.2f ns",
+                     u_sdram.clock_delay + u_sdram.T_OH + u_sdram.return_delay,
+                     u_sdram.clock_delay + u_sdram.T_AC + u_sdram.return_delay, SDRAM_TRIP_MIN, SDRAM_TRIP_MAX));
 
     for (int d = 0; d < DOMAINS; d++) if (domain_resets[d] === 1'b1) reset_rise[d].push_back($realtime);
     u_spi_a.ctl_ps  = ctl_ps;
@@ -839,6 +878,7 @@ module tb_top
     uplink_headers = 1'b0;
     next_number    = 2;
     find_blocks();
+    if (snapshot_test(test_name)) load_snapshot({cases, "/", test_name});
     if (test_name.len() > 6 && test_name.substr(0, 5) == "reset_") begin
       answer_need("the checks after the");
       end_ps        = slot_ps(32500.0);
@@ -983,6 +1023,9 @@ module tb_top
       "slip_opposite_sides":      test_slip_opposite_sides();
       "slot_reset_step_edge":     test_slot_reset_step_edge();
       "clock_stop_150ns":         test_clock_stop_150ns();
+      "snapshot_stream":          test_snapshot_stream();
+      "snapshot_sdram_reset":     test_snapshot_sdram_reset();
+      "snapshot_clock_stop":      test_snapshot_clock_stop();
       default: ;
     endcase
     test_done_ps = $realtime;
@@ -2412,48 +2455,10 @@ module tb_top
   endtask
 
   function automatic void check_gap_frames();
-    real       period_ps, byte_ps, first_start, drift;
-    int        uplinks, gap_frames, responses, snapshots, since_uplink;
-    longint    next_offset;
-    received_t frame, last_uplink;
+    int        uplinks, responses, snapshots, read_frames;
+    received_t frame;
 
-    period_ps   = FRAME_GRID * sample_ps;
-    byte_ps     = 8000.0;
-    uplinks     = 0;
-    responses   = 0;
-    snapshots   = 0;
-    next_offset = 0;
-    since_uplink = 0;
-    foreach (u_phy_0.tx_log[n]) begin
-      frame = u_phy_0.tx_log[n];
-      if (frame.type_code == 1) begin
-        if (uplinks == 0) first_start = frame.start_ps;
-        drift = frame.start_ps - first_start - real'(uplinks) * period_ps;
-        if (drift > 16.0 * byte_ps || drift < -16.0 * byte_ps)
-          fail($sformatf("gap frames: uplink frame %0d starts %0.1f byte times off the cadence", uplinks,
-                         drift / byte_ps));
-        uplinks++;
-        last_uplink  = frame;
-        since_uplink = 0;
-        continue;
-      end
-      if (uplinks == 0) continue;
-      since_uplink++;
-      if (since_uplink > 1) fail($sformatf("gap frames: %0d gap frames after one uplink frame", since_uplink));
-      if (frame.end_ps + 12.0 * byte_ps > last_uplink.start_ps + 1953.0 * byte_ps + byte_ps)
-        fail($sformatf("gap frames: a frame of type %0d ends %0.1f byte times after the uplink start, past 1,953", frame.type_code, (frame.end_ps + 12.0 * byte_ps - last_uplink.start_ps) / byte_ps));
-      if (frame.type_code == 4) begin
-        responses++;
-        if (frame.length > 431) fail($sformatf("gap frames: a response of %0d bytes", frame.length));
-      end
-      if (frame.type_code == 5) begin
-        if (frame.offset != next_offset || frame.words != 96)
-          fail($sformatf("gap frames: snapshot frame with offset %0d and %0d words, expected %0d and 96",
-                         frame.offset, frame.words, next_offset));
-        next_offset = frame.offset + frame.words;
-        snapshots++;
-      end
-    end
+    check_gap_rules(uplinks, responses, snapshots);
     foreach (gap_requests[k]) begin
       if (!answered(gap_requests[k])) continue;
       foreach (u_phy_0.tx_log[n]) begin
@@ -2464,8 +2469,11 @@ module tb_top
                          request_label[gap_requests[k]], frame.length, k == 1 ? 64 : 426));
       end
     end
-    if (snapshots != 10)
-      fail($sformatf("gap frames: %0d snapshot frames for a read-out of 960 words, expected 10", snapshots));
+
+    // No capture has run, so the frames carry the SDRAM's contents and SNAP_FIRST_TIME at reset
+    read_frames = check_readout("gap frames: the read-out of 960 words", 0, 0, 960, 32'h0, -1, -1, 1'b1);
+    if (read_frames != 10)
+      fail($sformatf("gap frames: %0d snapshot frames for a read-out of 960 words, expected 10", read_frames));
     note($sformatf("gap frames: %0d uplink frames on port 0 on their cadence, %0d responses, %0d snapshot frames",
                    uplinks, responses, snapshots));
   endfunction
@@ -2601,6 +2609,13 @@ module tb_top
       "settings_while_streaming": check_settings();
       "gap_frame_max":            check_gap_frames();
       "slip_opposite_sides":      check_slips();
+      "snapshot_stream", "snapshot_sdram_reset", "snapshot_clock_stop": begin
+        int uplinks, responses, snapshots;
+
+        check_gap_rules(uplinks, responses, snapshots);
+        note($sformatf("gap frames: %0d uplink frames on port 0 on their cadence, %0d responses, %0d snapshot frames",
+                       uplinks, responses, snapshots));
+      end
       "clock_stop_150ns": begin
         real rise, fall;
 
@@ -2620,6 +2635,7 @@ module tb_top
     serial_clean(u_dac.errors, u_dac.first_error, u_dac.expected.size(), "DAC");
     serial_clean(u_mdio_1.errors, u_mdio_1.first_error, 0, "PHY 1");
     serial_clean(u_mdio_2.errors, u_mdio_2.first_error, 0, "PHY 2");
+    sdram_clean();
 
     // Every check the test meant to make must have run
     if (test_done_ps == 0.0) fail("the test's own process did not run to its end");
@@ -2631,6 +2647,15 @@ module tb_top
   function automatic void serial_clean(int problems, string first, int missing, string what);
     if (problems != 0) fail($sformatf("%s: %s (%0d problems)", what, first, problems));
     if (missing != 0) fail($sformatf("%s: %0d expected transfers never came", what, missing));
+  endfunction
+
+  // The SDRAM model checks every command and timing figure, in every test
+  function automatic void sdram_clean();
+    note($sformatf("SDRAM: %0d ACTIVE, %0d READ, %0d WRITE, %0d AUTO REFRESH, %0d restarts, longest refresh gap %0.2f us",
+                   u_sdram.activates, u_sdram.reads, u_sdram.writes, u_sdram.refreshes, u_sdram.restarts,
+                   u_sdram.longest_refresh / 1.0e3));
+    if (u_sdram.errors != 0)
+      fail($sformatf("SDRAM model: %0d errors, the last of kind %s", u_sdram.errors, u_sdram.last_error.name()));
   endfunction
 
   // Rules for every reset the test made, trx first so that a datapath reset has the last word
@@ -2768,5 +2793,7 @@ module tb_top
       ul_restarts[p].push_back(slot_of(rise));
     end
   endfunction
+
+`include "tb_top_snapshot.svh"
 
 endmodule

@@ -259,6 +259,12 @@ module tb_top_phy
   received_t tx_log [$];
   longint    cut_used [longint];
 
+  // Snapshot frames as received, MAC header to FCS, for the tests to compare
+  logic [7:0] snapshot_bytes [$];
+  int         snapshot_first [$];    // first byte of each frame in snapshot_bytes
+  int         snapshot_length [$];
+  int         snapshot_entry [$];    // its tx_log entry
+
   // Sample with the PHY's transmit delay, TXC leaves edge-aligned
   logic txc_delayed;
   assign #2ns txc_delayed = txc;
@@ -451,6 +457,10 @@ module tb_top_phy
     else if (type_code == 5 && PORT == 0) begin
       tx_log[tx_log.size() - 1].offset = longint'(field(34, 4));
       tx_log[tx_log.size() - 1].words  = int'(field(32, 2)) / 4;
+      snapshot_first.push_back(snapshot_bytes.size());
+      snapshot_length.push_back(length);
+      snapshot_entry.push_back(tx_log.size() - 1);
+      foreach (received[n]) snapshot_bytes.push_back(received[n]);
     end else fail($sformatf("RGMII %0d: unexpected frame type %0d", PORT, type_code));
   endfunction
 

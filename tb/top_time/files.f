@@ -1,0 +1,1 @@
+-f tb/top/files.f
