@@ -3,11 +3,8 @@
 # Run by nextpnr with --pre-place, after packing. The regions follow the
 # bank plan of the specification (section "Pins and banks"): channels 0 and
 # 1 and fronthaul port 0 on the left, channels 2 and 3 and port 1 on the
-# right, and control next to bank 7. Each channel sits in a band around one
-# multiplier row on its side (row 58 for channels 0 and 2, row 34 for 1 and
-# 3), so that its logic gathers near its multipliers instead of spreading
-# over the whole height. The flip-flops of each sample port's trx domain are
-# kept beside their bank. Other units have no region.
+# right, and control next to bank 7. The flip-flops of each sample port's
+# trx domain are kept beside their bank. Other units have no region.
 #
 # Rectangles are tile coordinates (x0, y0, x1, y1), both ends included. The
 # centre clock columns are 67 and 68, multiplier rows are 10, 34 and 58 and
@@ -16,12 +13,12 @@
 import sys
 
 REGIONS = {
-    "channel0": (0, 47, 67, 70),
-    "channel1": (0, 23, 67, 46),
-    "channel2": (68, 47, 126, 70),
-    "channel3": (68, 23, 126, 46),
-    "fronthaul0": (0, 0, 67, 95),
-    "fronthaul1": (68, 0, 126, 95),
+    "channel0": (0, 0, 37, 95),
+    "channel1": (31, 0, 67, 95),
+    "channel2": (68, 0, 99, 95),
+    "channel3": (94, 0, 126, 95),
+    "fronthaul0": (0, 12, 45, 75),
+    "fronthaul1": (81, 12, 126, 75),
     "control": (0, 0, 45, 60),
     "trx_a": (0, 44, 16, 95),
     "trx_b": (110, 44, 126, 95),
