@@ -613,8 +613,12 @@ class Simulation:
 
 # Loss by missing samples
 def first_missing_slot(t_stop, lead):
-    """First slot with no port sample when the clock stops at t_stop (s), port lead in samples."""
-    return math.ceil(t_stop * SAMPLE_HZ + lead - 1)
+    """First slot with no port sample when the clock stops at t_stop (s), port lead in samples.
+
+    A port sample is written at the first rising edge of the port sample after next, two samples
+    after its own start.
+    """
+    return math.ceil(t_stop * SAMPLE_HZ + lead - 2)
 
 
 def restart_frame(t_return, phase, offset=0.0, samples=CLEAN_SAMPLES):

@@ -338,7 +338,9 @@ def simulate_slots(scenario, first_frame, last_frame):
                     port.tx_intervals[-1][1] = frame_slot - 1
                     port.tx_intervals.append([frame_slot, None])
 
-        # find the slot of the last sample a stopping clock delivers
+        # find the first slot that a stopping clock leaves empty
+        # A port sample is written into the receive FIFO two samples after its
+        # start, so the last two port samples before the stop are missing.
         for port in ports:
             state = rule.ports[port.index]
             if not state.running or port.lost_from is not None:
@@ -350,7 +352,7 @@ def simulate_slots(scenario, first_frame, last_frame):
             if last < frame_slot:
                 raise ScenarioError(f"{scenario.name}: port {port.index} clock stopped before its restart")
             if last < frame_slot + FRAME_GRID:
-                port.lost_from = last
+                port.lost_from = round(float(run.x(run.count - 2)) + state.lead / 8)
                 port.tx_lost_from = round(float(run.x(run.count - 1)) + state.tx_lead / 8)
 
     for port in ports:

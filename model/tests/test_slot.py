@@ -59,7 +59,7 @@ def test_stop_on_the_clock_lattice_leaves_no_reading_trace():
     times, index = slot.clock_edges(2e-3, 0.3, 0.0, stops=[(0.5e-3, 1.5e-3)])
     _, _, _, clean = slot.monitor(times, index)
     assert clean.all()
-    assert slot.first_missing_slot(0.5e-3, 0.3) == math.ceil(0.5e-3 * SAMPLE_HZ + 0.3 - 1)
+    assert slot.first_missing_slot(0.5e-3, 0.3) == math.ceil(0.5e-3 * SAMPLE_HZ + 0.3 - 2)
 
 
 def test_phase_step_breaks_spacing_and_window():
@@ -230,7 +230,7 @@ def test_loss_decision_does_not_depend_on_fold():
             starts = np.sort(times[::4])
             gone = starts[(starts >= stop + shift) & (starts < stop + shift + 150e-9)]
             assert len(gone) >= 4
-            assert first == math.ceil((stop + shift) * SAMPLE_HZ + lead - 1)
+            assert first == math.ceil((stop + shift) * SAMPLE_HZ + lead - 2)
 
 
 def test_one_ms_stop_recovers_in_kept_slot():

@@ -112,6 +112,7 @@ module rrh_control
     .req                  (bus_req[0]),
     .rsp                  (bus_rsp[0]),
     .reset_command        (reset_command),
+    .engine_idle          (request_ready),
     .domain_reset_request (domain_reset_request),
     .domain_in_reset      (domain_in_reset),
     .domain_clock_ok      (domain_clock_ok),

@@ -13,6 +13,7 @@ module rrh_control_global
   input  reg_req_t         req,
   output reg_rsp_t         rsp,
   output logic             reset_command,         // RESET_CMD bit 0 written
+  input  logic             engine_idle,           // request engine waiting, its last response stored and sent
 
   output logic [6:0]       domain_reset_request,
   input  logic [6:0]       domain_in_reset,
@@ -92,6 +93,48 @@ module rrh_control_global
     end
   end
 
+  // Pulse the eth_tx and eth_rx0 resets
+  // Every control request arrives through eth_rx0 and every response leaves
+  // through eth_tx, so a hold of either would cut the control channel.
+  // RESET_CTRL bits 1 and 5 therefore arm a reset of 1024 cycles that starts
+  // once the engine is idle again, after the response has been stored and
+  // sent. A write of 0 leaves them alone.
+  localparam logic [6:0] PULSE_BITS = 7'b010_0010;
+  localparam logic [9:0] PULSE_LAST = 10'd1023;
+
+  logic [6:0]      hold, pulse_mask;
+  logic [1:0]      pulse_write, armed, pulsing;    // 0 eth_tx, 1 eth_rx0
+  logic [1:0][9:0] pulse_left;
+  logic            idle_before, finished;
+
+  assign pulse_write = write && offset == 8'h03 ? {req.wdata[5], req.wdata[1]} : 2'b00;
+  assign finished    = engine_idle && !idle_before;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      idle_before <= 1'b0;
+      armed       <= '0;
+      pulsing     <= '0;
+      pulse_left  <= '0;
+    end else begin
+      idle_before <= engine_idle;
+      for (int d = 0; d < 2; d++) begin
+        if (finished && armed[d]) begin
+          armed[d]      <= 1'b0;
+          pulsing[d]    <= 1'b1;
+          pulse_left[d] <= PULSE_LAST;
+        end else begin
+          if (pulse_write[d]) armed[d] <= 1'b1;
+          if (pulse_left[d] != '0) pulse_left[d] <= pulse_left[d] - 1'b1;
+          else                     pulsing[d]    <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign pulse_mask           = {1'b0, armed[1] | pulsing[1], 3'd0, armed[0] | pulsing[0], 1'b0};
+  assign domain_reset_request = hold | {1'b0, pulsing[1], 3'd0, pulsing[0], 1'b0};
+
   // Decode the block
   logic [31:0] scratch;
   logic [19:0] board_out;
@@ -101,7 +144,7 @@ module rrh_control_global
       rsp                  <= '0;
       reset_command        <= 1'b0;
       scratch              <= '0;
-      domain_reset_request <= '0;
+      hold                 <= '0;
       board_out            <= 20'h3_0000;
     end else begin
       rsp.ready     <= 1'b0;
@@ -120,8 +163,8 @@ module rrh_control_global
             if (write) scratch <= req.wdata;
           end
           8'h03: begin
-            rsp.rdata <= {25'd0, domain_reset_request};
-            if (write) domain_reset_request <= req.wdata[6:0];
+            rsp.rdata <= {25'd0, hold | pulse_mask};
+            if (write) hold <= req.wdata[6:0] & ~PULSE_BITS;
           end
           8'h04: reset_command <= write && req.wdata[0];
           8'h05: rsp.rdata <= {25'd0, domain_in_reset};

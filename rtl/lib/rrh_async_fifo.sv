@@ -28,8 +28,17 @@ module rrh_async_fifo #(
   logic either_rst;
   logic write_seen, read_seen;
   logic write_hold, read_hold;
+  logic write_local, read_local;
 
-  assign either_rst = write_rst | read_rst;
+  // Copy each side's reset into a synchronizer of this FIFO
+  // The handshake then crosses from registers placed with the FIFO rather
+  // than from a reset source that fans out across the die. A side's reset
+  // need not come from its own clock (the uplink flush does not), so each
+  // copy is a full reset synchronizer.
+  rrh_reset_sync u_write_local (.clk(write_clk), .rst_in(write_rst), .rst_out(write_local));
+  rrh_reset_sync u_read_local  (.clk(read_clk),  .rst_in(read_rst),  .rst_out(read_local));
+
+  assign either_rst = write_local | read_local;
 
   rrh_reset_sync #(.STAGES(4)) u_write_seen (.clk(write_clk), .rst_in(either_rst), .rst_out(write_seen));
   rrh_reset_sync #(.STAGES(4)) u_read_seen  (.clk(read_clk),  .rst_in(either_rst), .rst_out(read_seen));

@@ -92,8 +92,13 @@ module rrh_sample_port
   logic             toggle_rise, toggle_fall, held, reset_seen, trx_reset_any;
   logic [TAG_W-1:0] grid_index;
 
-  rrh_sync u_toggle_rise (.clk(trx_clk),  .rst(trx_monitor_rst), .d(grid_toggle), .q(toggle_rise));
-  rrh_sync u_toggle_fall (.clk(~trx_clk), .rst(trx_monitor_rst), .d(grid_toggle), .q(toggle_fall));
+  rrh_sync u_toggle_rise (.clk(trx_clk), .rst(trx_monitor_rst), .d(grid_toggle), .q(toggle_rise));
+
+  // Sample the toggle on the falling edge without a reset
+  // The monitor reset is released on the rising edge, so resetting these
+  // flops would add a path from one DATA_CLK edge to the other. Their
+  // configuration value is the reset value.
+  rrh_sync u_toggle_fall (.clk(~trx_clk), .rst(1'b0), .d(grid_toggle), .q(toggle_fall));
 
   rrh_gray_sync #(.WIDTH(TAG_W)) u_grid_index (
     .source_clk   (clk),
@@ -150,13 +155,12 @@ module rrh_sample_port
   logic [$clog2(STORE):0]   unused_rx_write_level, unused_rx_read_level, unused_tx_write_level, unused_tx_read_level;
   logic                     unused_entry_ready;
 
-  // Write receive entries on the falling trx edge
-  // The entry is complete one cycle before the rising edge that would take
-  // it, and that edge is the first one a clock stop removes. Writing half a
-  // cycle earlier makes a sample count as written once its last word is
-  // captured. The entry logic is a half-cycle path.
+  // Write receive entries on the rising trx edge
+  // A port sample is written at the first rising edge of the port sample
+  // after next, so a clock that stops at the start of a port sample leaves
+  // the one two before it unwritten.
   rrh_async_fifo #(.WIDTH($bits(rx_entry_t)), .DEPTH(STORE), .BLOCK_RAM(1'b0)) u_rx_fifo (
-    .write_clk   (~trx_clk),
+    .write_clk   (trx_clk),
     .write_rst   (trx_rst),
     .write_valid (entry_valid),
     .write_data  (entry),
@@ -443,12 +447,15 @@ module rrh_sample_port
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (grid.phase == 2'd1) use_data <= stored.data;
+  end
+
   always_ff @(posedge clk or posedge monitor_rst) begin
     if (monitor_rst) begin
       use_seq     <= '0;
       use_expect  <= '0;
       use_second  <= 1'b0;
-      use_data    <= '0;
       use_count   <= '0;
       use_mask    <= '0;
       use_bad     <= 1'b0;
@@ -461,7 +468,6 @@ module rrh_sample_port
         use_second <= step == 2'd0 || step == 2'd1;
       end
       if (grid.phase == 2'd1) begin
-        use_data    <= stored.data;
         use_count   <= stored.seq;
         use_mask    <= stored.mask;
         use_bad     <= stored.anomaly || stored_late;
@@ -550,7 +556,6 @@ module rrh_sample_port
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       written_valid <= 1'b0;
-      written       <= '0;
       second_write  <= 1'b0;
     end else begin
       written_valid <= 1'b0;
@@ -558,15 +563,18 @@ module rrh_sample_port
       if (grid.strobe && marks.tx_boundary) begin
         written_valid <= pending_running && tx_valid[0];
         second_write  <= double && tx_valid[0];
-        written       <= {tx_data, double ? target_kept : target_pending};
       end else if (grid.strobe) begin
         written_valid <= tx_running && !skip_last && tx_valid[0];
-        written       <= {tx_data, target_kept};
       end else if (second_write) begin
-        written_valid  <= 1'b1;
-        written.target <= written.target + 1'b1;
+        written_valid <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid.strobe && marks.tx_boundary) written <= {tx_data, double ? target_kept : target_pending};
+    else if (grid.strobe)                 written <= {tx_data, target_kept};
+    else if (second_write)                written.target <= written.target + 1'b1;
   end
 
   logic unused_written_ready;

@@ -41,9 +41,10 @@ module rrh_sport_trx
   localparam logic [9:0] WINDOW_RESET  = 10'd257;
 
   // Readings of the last falling edge and this cycle's rising edge
-  // The falling-edge synchronizer output is registered once more, so only
-  // a flop sits on its half-cycle path. Its edge is read one cycle late,
-  // still ahead of the rising edge that follows it.
+  // The falling-edge synchronizer output goes straight into fall_value.
+  // That flop-to-flop path is the only one in trx from a falling to a
+  // rising edge, and it has a bound of its own. The falling edge is read one
+  // cycle late, still ahead of the rising edge that follows it.
   logic       last_value, fall_value, primed;
   logic [2:0] since;
   logic       rise_changed, fall_changed, rise_bad, fall_bad;
@@ -96,15 +97,21 @@ module rrh_sport_trx
 
   // Keep the cycle before the frame cycle
   always_ff @(posedge clk or posedge monitor_rst) begin
-    if (monitor_rst) begin
-      last_fall  <= '0;
-      last_index <= '0;
-    end else begin
-      last_fall  <= rx_fall;
-      last_index <= grid_index;
+    if (monitor_rst) last_index <= '0;
+    else             last_index <= grid_index;
+  end
+
+  always_ff @(posedge clk) last_fall <= rx_fall;
+
+  // Take the words of the frame cycle
+  always_ff @(posedge clk) begin
+    if (rx_frame_rise) begin
+      first_data <= {last_fall, rx_rise};
+      second_i   <= rx_fall;
     end
   end
 
+  // Track the indices and readings of the port sample
   always_ff @(posedge clk or posedge monitor_rst) begin
     if (monitor_rst) begin
       have_first      <= 1'b0;
@@ -113,8 +120,6 @@ module rrh_sport_trx
       first_readings  <= '0;
       first_index     <= '0;
       second_index    <= '0;
-      first_data      <= '0;
-      second_i        <= '0;
       pending_anomaly <= 1'b0;
     end else if (rx_frame_rise) begin
       have_first      <= 1'b1;
@@ -123,8 +128,6 @@ module rrh_sport_trx
       first_readings  <= {rise_changed, fall_changed};   // edges 2 and 1
       first_index     <= last_index;
       second_index    <= grid_index;
-      first_data      <= {last_fall, rx_rise};
-      second_i        <= rx_fall;
       pending_anomaly <= pending_anomaly || have_first || cycle_anomaly;
     end else begin
       have_first      <= 1'b0;
@@ -231,9 +234,9 @@ module rrh_sport_trx
 
   // Write one entry per port sample
   // The entry is held from the second rising edge of the next sample and
-  // goes into the FIFO at the falling edge after it, ahead of the rising
-  // edge that starts the sample after next. That is a half-cycle path, so
-  // everything but the last two readings is settled in the frame cycle.
+  // goes into the FIFO at the rising edge that starts the sample after
+  // next. Everything but the last two readings is settled in the frame
+  // cycle, which keeps the full evaluation off the FIFO write.
   logic [TAG_W-1:0] frame_step_x0, frame_step_x2;
   logic             frame_jump_first, frame_jump_second, frame_held_rise, frame_reset_fall, frame_restart;
   logic             frame_counted, frame_release, frame_loss_next;

@@ -522,3 +522,157 @@
     expect_entry("eth_rx0 after the reset", answer, 5, 2'd0, pattern(8'hE0, 16'h0091));
     end_test();
   endtask
+
+  // Measure the reset pulses of RESET_CTRL bits 1 (eth_tx) and 5 (eth_rx0)
+  localparam int unsigned PULSE_CYCLES = 1024;
+
+  longint unsigned ctl_cycle = 0, response_end = 0;
+  longint unsigned pulse_start [2];
+  int unsigned     pulse_run [2], pulse_length [2], pulse_count [2];
+
+  initial begin
+    pulse_start  = '{0, 0};
+    pulse_run    = '{0, 0};
+    pulse_length = '{0, 0};
+    pulse_count  = '{0, 0};
+  end
+
+  always @(posedge ctl_clk) begin
+    ctl_cycle++;
+    if (response.valid && response_ready && response.last) response_end = ctl_cycle;
+    for (int i = 0; i < 2; i++) begin
+      if (domain_reset_request[i == 0 ? 1 : 5]) begin
+        if (pulse_run[i] == 0) begin
+          pulse_start[i] = ctl_cycle;
+          pulse_count[i]++;
+        end
+        pulse_run[i]++;
+      end else if (pulse_run[i] != 0) begin
+        pulse_length[i] = pulse_run[i];
+        pulse_run[i]    = 0;
+      end
+    end
+  end
+
+  // Send a request whose response cannot leave and check that none comes
+  task automatic send_unanswered(input string label, input bytes_t body, output logic [31:0] start);
+    Frame        frame;
+    int unsigned earlier = completed.size();
+    start = time_now;
+    frame = port_send(body);
+    repeat (600) @(posedge ctl_clk);
+    check(!frame.dropped && frame.taken && completed.size() == earlier,
+          $sformatf("%s: request taken, no response while eth_tx is in reset", label));
+    @(negedge ctl_clk);
+  endtask
+
+  // Wait for a pulse to end and check its length
+  task automatic wait_pulse_end(input int unsigned domain, input string label);
+    int unsigned c = 0;
+    while (pulse_run[domain] != 0 && c < 2 * PULSE_CYCLES) begin
+      @(posedge ctl_clk);
+      c++;
+    end
+    @(negedge ctl_clk);
+    check(pulse_run[domain] == 0 && pulse_length[domain] == PULSE_CYCLES,
+          $sformatf("%s: reset request high for %0d ctl cycles, %0d wanted", label, pulse_length[domain],
+                    PULSE_CYCLES));
+  endtask
+
+  // RESET_CTRL bits 1 and 5 reset eth_tx and eth_rx0 for a fixed time once
+  // the response is out, so the control channel survives them
+  task automatic test_reset_pulse();
+    Response     answer, original;
+    bytes_t      body, blocked;
+    bit          dropped;
+    int unsigned count_before, rx_before;
+    logic [31:0] sent;
+    begin_test("reset_pulse");
+    power_up();
+    wait_available(4000, "power-up");
+    session_now = 32'h480;
+
+    // eth_rx0: the pulse starts after the response and reads back as 1 until it ends
+    count_before = pulse_count[1];
+    clear_entries();
+    add(WRITE, RESET_CTRL, 32'h20);
+    add(READ, RESET_CTRL);
+    transact("pulse eth_rx0", answer);
+    expect_entry("RESET_CTRL write", answer, 0, 2'd0, 32'h20);
+    expect_entry("RESET_CTRL armed", answer, 1, 2'd0, 32'h20);
+    repeat (8) @(posedge ctl_clk);
+    check(pulse_count[1] == count_before + 1 && pulse_start[1] > response_end && pulse_start[1] <= response_end + 4,
+          $sformatf("eth_rx0 reset starts %0d cycles after the last response byte",
+                    longint'(pulse_start[1]) - longint'(response_end)));
+
+    // A write of 0 leaves the pulse running, and eth_rx0 answers with no effect
+    rx_before = u_eth_rx0_slave.total;
+    clear_entries();
+    add(WRITE, RESET_CTRL, 32'h0);
+    add(READ, RESET_CTRL);
+    add(READ, 16'h0005);
+    add(READ, 16'h0C90);
+    transact("write 0 during the pulse", answer);
+    expect_entry("RESET_CTRL after 0", answer, 1, 2'd0, 32'h20);
+    check(data_of(answer, 2)[5], $sformatf("RESET_STATUS %02h shows eth_rx0 in reset", data_of(answer, 2)));
+    expect_entry("eth_rx0 in reset", answer, 3, 2'd1, 32'd0);
+    check(u_eth_rx0_slave.total == rx_before, "nothing reached eth_rx0");
+    wait_pulse_end(1, "eth_rx0");
+    check(pulse_count[1] == count_before + 1, "one eth_rx0 pulse");
+    wait_available(2000, "eth_rx0 back");
+    clear_entries();
+    add(READ, RESET_CTRL);
+    add(READ, 16'h0C90);
+    transact("after the eth_rx0 pulse", answer);
+    expect_entry("RESET_CTRL cleared", answer, 0, 2'd0, 32'h0);
+    expect_entry("eth_rx0 answers", answer, 1, 2'd0, pattern(8'hE0, 16'h0090));
+
+    // eth_tx: a repeat of the pulse request is replayed and starts no second pulse
+    count_before = pulse_count[0];
+    clear_entries();
+    add(WRITE, RESET_CTRL, 32'h02);
+    sequence_now++;
+    body = build(session_now, sequence_now);
+    exchange(body, original, dropped);
+    check(original != null && flags_of(original) == 8'h00, "eth_tx pulse request answered before the reset");
+    repeat (8) @(posedge ctl_clk);
+    check(pulse_count[0] == count_before + 1 && pulse_start[0] > response_end && pulse_start[0] <= response_end + 4,
+          $sformatf("eth_tx reset starts %0d cycles after the last response byte",
+                    longint'(pulse_start[0]) - longint'(response_end)));
+    send_unanswered("repeat of the pulse request during the pulse", body, sent);
+    wait_pulse_end(0, "eth_tx");
+    wait_available(2000, "eth_tx back");
+    exchange(body, answer, dropped);
+    check(answer != null && flags_of(answer) == 8'h02, "repeat of the pulse request after the pulse replayed");
+    if (answer != null && flags_of(answer) == 8'h02) expect_entry("replayed RESET_CTRL write", answer, 0, 2'd0, 32'h02);
+    repeat (16) @(posedge ctl_clk);
+    check(pulse_count[0] == count_before + 1, $sformatf("%0d eth_tx pulses for the request and its repeats",
+                                                       pulse_count[0] - count_before));
+
+    // A response that falls in the pulse is lost, and its repeat is answered from the store
+    clear_entries();
+    add(WRITE, RESET_CTRL, 32'h02);
+    transact("second eth_tx pulse", answer);
+    clear_entries();
+    add(WRITE, SCRATCH, 32'h0BAD_F00D);
+    add(READ, RESET_CTRL);
+    sequence_now++;
+    blocked = build(session_now, sequence_now);
+    send_unanswered("scratch write during the eth_tx pulse", blocked, sent);
+
+    // Take the time of the stored copy from the unit, as the bench never saw the original response
+    check(u_dut.u_engine.stored && u_dut.u_engine.store_number == sequence_now
+          && 32'(u_dut.u_engine.store_time - sent) <= 32'(time_now - sent),
+          $sformatf("scratch write executed and stored at %08h", u_dut.u_engine.store_time));
+    stored_time[key_of(blocked)] = u_dut.u_engine.store_time;
+    wait_pulse_end(0, "second eth_tx pulse");
+    wait_available(2000, "eth_tx back again");
+    exchange(blocked, answer, dropped);
+    check(answer != null && flags_of(answer) == 8'h02, "repeat of the unanswered request replayed");
+    if (answer != null && flags_of(answer) == 8'h02) begin
+      expect_entry("SCRATCH write", answer, 0, 2'd0, 32'h0BAD_F00D);
+      expect_entry("RESET_CTRL during the pulse", answer, 1, 2'd0, 32'h02);
+    end
+    check(pulse_count[0] == count_before + 2, $sformatf("%0d eth_tx pulses in all", pulse_count[0] - count_before));
+    end_test();
+  endtask

@@ -267,6 +267,7 @@
     test_routing();
     test_request_checks();
     test_domain_reset();
+    test_reset_pulse();
     test_bridge_timeout();
     test_spi();
     test_mdio();

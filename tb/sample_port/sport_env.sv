@@ -202,22 +202,31 @@ module sport_env
   end
 
   // Assemble transmit port samples at the pins, 4.5 ns after each edge
+  // A port sample that starts in the first two DATA_CLK cycles after a stop
+  // was set before the stop, and goes to its own check.
   for (genvar p = 0; p < 2; p++) begin : g_pins
     int          part;
-    longint      start, last_edge, edge_time;
+    longint      start, last_edge, edge_time, restart_edge, stop_gap;
     logic [47:0] word;
     bit          rising_edge;
 
     initial begin
-      part      = 0;
-      last_edge = 0;
+      part         = 0;
+      last_edge    = 0;
+      restart_edge = -64'd1_000_000_000;
+      stop_gap     = 0;
     end
 
     always @(data_clk[p]) begin
       edge_time   = $time;
       rising_edge = data_clk[p];
       #(SAMPLE_AT);
-      if (edge_time - last_edge > 12000) part = 0;
+      if (edge_time - last_edge > 12000) begin
+        part         = 0;
+        restart_edge = edge_time;
+        stop_gap     = edge_time - last_edge;
+        if (board[SIDE][p] != null) board[SIDE][p].tx_restart();
+      end
       last_edge = edge_time;
       if (rising_edge) begin
         if (tx_frame[p]) begin
@@ -237,7 +246,12 @@ module sport_env
         end else if (part == 3 && !tx_frame[p]) begin
           word[11:0] = tx_d[p];
           part       = 0;
-          if (board[SIDE][p] != null) board[SIDE][p].tx_sample(start, word);
+          if (board[SIDE][p] != null) begin
+            if (start - restart_edge < longint'(SAMPLE_PS) - 1000)
+              board[SIDE][p].tx_held(start, word, stop_gap);
+            else
+              board[SIDE][p].tx_sample(start, word);
+          end
         end else begin
           part = 0;
         end

@@ -300,6 +300,7 @@ package sport_tb_pkg;
     // Totals for the scenario
     int     slips_flagged, repeats_flagged;
     int     valid_total, tx_total;
+    int     held_seen, held_total;
 
     function new(input int port_index, input int fold_value, input int side_index);
       port   = port_index;
@@ -311,6 +312,8 @@ package sport_tb_pkg;
       repeats_flagged = 0;
       valid_total     = 0;
       tx_total        = 0;
+      held_seen       = 0;
+      held_total      = 0;
     endfunction
 
     // Forget continuity and frame state, for a power-up
@@ -604,6 +607,51 @@ package sport_tb_pkg;
       tx_have_last = 1'b1;
       tx_last_n    = n;
       tx_last_ps   = t_ps;
+    endfunction
+
+    // Count the port samples set before a stop afresh for each restart
+    function void tx_restart();
+      held_seen = 0;
+    endfunction
+
+    // A port sample that starts in the first two DATA_CLK cycles after a stop
+    // It was set before the stop and leaves late by the stop, once: either the
+    // whole port sample due at the stop, or the first half of the next one
+    // with a zero second half when the clock stopped inside a port sample.
+    function void tx_held(input longint t_ps, input logic [47:0] word, input longint gap_ps);
+      longint late_ps, t, n, n_est;
+      int     lead;
+      real    lead_due;
+      bit     found;
+
+      if (word == '0) return;
+      held_seen++;
+      held_total++;
+      lead    = last_lead_known ? last_lead : 0;
+      late_ps = gap_ps - longint'(SAMPLE_PS / 4.0);
+      n_est   = GRID_BASE + longint'($floor(position(t_ps - late_ps) + lead / 8.0 + 0.5));
+      found   = 1'b0;
+      n       = n_est;
+      if (word[23:0] == '0) begin
+        for (longint c = n_est - 3; c <= n_est + 3; c++) begin
+          if (word[47:24] == tx_pattern(port, c - longint'(PORT_TX_LATENCY))[47:24]) begin
+            found = 1'b1;
+            n     = c;
+          end
+        end
+      end else begin
+        found = decode(word, port, 1'b1, n_est - longint'(PORT_TX_LATENCY), t);
+        n     = t + longint'(PORT_TX_LATENCY);
+      end
+      if (!found) begin
+        check(1'b0, $sformatf("%s: port sample %h after a %0d ps stop is no transmit input of this port", name, word,
+                              gap_ps), 1'b0);
+        return;
+      end
+      lead_due = real'(n - GRID_BASE) - position(t_ps - late_ps);
+      check(lead_due >= lead / 8.0 - tolerance() && lead_due <= lead / 8.0 + tolerance() && held_seen == 1,
+            $sformatf("%s: slot %0d, set before a stop, leaves %0d ps late at true lead %.3f against %0d/8 when due (%0d such port samples since the stop)",
+                      name, n - GRID_BASE, late_ps, lead_due, lead, held_seen));
     endfunction
 
     function void tx_note(input longint f, input string text);

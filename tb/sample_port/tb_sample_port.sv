@@ -326,7 +326,7 @@ module tb_sample_port;
       x += 2;
     end
     lead_true = true_lead(p, lead);
-    missing   = GRID_BASE + longint'($ceil(position(edge_time(p, x) - 1000) + lead_true - 1.0));
+    missing   = GRID_BASE + longint'($ceil(position(edge_time(p, x) - 1000) + lead_true - 2.0));
     stop_from[p] = x;
     stop_to[p]   = x + 2 * cycles;
     rephase[p]   = change_phase;
@@ -582,6 +582,13 @@ module tb_sample_port;
               $sformatf("%s delivered %0d receive slots and sent %0d transmit port samples", board[s][p].name,
                         board[s][p].valid_total, board[s][p].tx_total));
       end
+    end
+
+    // Only the 150 ns stop of A returns before the port is held
+    for (int s = 0; s < 2; s++) begin
+      check(board[s][0].held_total == 1 && board[s][1].held_total == 0,
+            $sformatf("fold %0d: port samples set before a stop left once on A (%0d) and never on B (%0d)",
+                      s == 0 ? 4 : 3, board[s][0].held_total, board[s][1].held_total));
     end
     if (slot_errors_shown > 0) note($sformatf("%0d slot errors in all", slot_errors_shown));
     finish("sample_port");
