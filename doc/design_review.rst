@@ -7,7 +7,8 @@ design work, with its fix and the test or run that must show the fix. Rows 1
 to 14 come from the first reading and rows S1 to S6 from a second one. The
 second reading ran nothing, and each of its cases was checked against the
 architecture by hand. Rows 15 to 17 come from the first full-size place and
-route (commit f164ab1) and change the architecture. Names that start with
+route (commit f164ab1) and change the architecture, and rows 18 to 23 from
+the later full-size runs, the testbenches and the sign-off checks. Names that start with
 ``test_`` are Python model tests run by ``model/run_tests.py``, ``make model``
 runs the two Murphi models, names that start with ``tb_`` and a unit are the
 unit testbenches in ``tb/`` run by ``make tb``, and names that start with
@@ -50,7 +51,7 @@ been run, and "not yet written" means it is named but does not exist yet.
        far end not answering), tb_top.bridge_in_reset,
        tb_top.bridge_clock_stopped, tb_top.bridge_first_cycle (every bridged
        domain)
-     - pass (model, tb_reg_bridge, tb_control: domains in reset and a time-out, tb_top.bridge_clock_stopped), fail (tb_top.bridge_in_reset and tb_top.bridge_first_cycle for sdram only: the idle SDRAM stub never answers, so its accesses time out; every other domain passes)
+     - pass (model, tb_reg_bridge, tb_control: domains in reset and a time-out, tb_top.bridge_clock_stopped, tb_top.bridge_in_reset, tb_top.bridge_first_cycle with the SDRAM controller in)
    * - 3
      - Port 0 drops its link. The jitter buffer keeps its last words, whose
        12-bit tag matches again 2^25 samples (2.185 s) later, so stale I/Q are
@@ -60,7 +61,7 @@ been run, and "not yet written" means it is named but does not exist yet.
      - test_jitbuf.test_stale_data_never_reappears_after_tag_wrap,
        test_jitbuf.test_link_loss_plays_zeros_and_counts,
        tb_top.jitter_buffer_tag_wrap
-     - pass (model; tb_fh_port tag wrap on a reduced tag width; tb_top.jitter_buffer_tag_wrap built by hand with BUFFER_TAG_W 1), fail (tb_top.jitter_buffer_tag_wrap in CI, which builds the bench once at the production tag width)
+     - pass (model; tb_fh_port tag wrap on a reduced tag width; tb_top.jitter_buffer_tag_wrap in the tb/top_tag build with BUFFER_TAG_W 1, run in every CI)
    * - 4
      - Phase and PPS were counted in dsp cycles. A DATA_CLK edge 18 ns after a
        grid edge takes slot k+1 at fold 4 and slot k at fold 3, and a PPS
@@ -158,7 +159,7 @@ been run, and "not yet written" means it is named but does not exist yet.
      - test_control.test_largest_response_fits_the_gap,
        test_frame.test_gap_frame_limits, tb_top.gap_frame_max (largest control
        response and read-out while streaming, cadence checked)
-     - pass (model), fail (tb_top.gap_frame_max: the 48-entry response and the uplink cadence pass, the snapshot read-out sends no frames because the snapshot engine is an idle stub)
+     - pass (model, tb_top.gap_frame_max: the 48-entry response, a read-out compared with the SDRAM contents and the uplink cadence; tb_top.snapshot_stream; runs/2026-12-21-rates: 196.6 Mb/s of read-out)
    * - 13
      - Global clocks 0 to 7 go only to clocks with RAM, multiplier or PLL
        loads; eight such clocks would leave one off the global network.
@@ -251,7 +252,7 @@ been run, and "not yet written" means it is named but does not exist yet.
      - test_slot.test_loss_decision_does_not_depend_on_fold,
        tb_top.clock_stop_150ns
        (fold 4, and fold 3 with the grade 7 image)
-     - pass (model); tb_sample_port decides the 150 ns and 1 ms stops identically at fold 4 and fold 3 but fails 2 checks, a transmit sample that leaves late after the 150 ns stop; pass (tb_top.clock_stop_150ns at fold 4; fold 3 waits for the grade 7 image)
+     - pass (model, tb_sample_port: the 150 ns and 1 ms stops decided identically at fold 4 and fold 3, tb_top.clock_stop_150ns at fold 4; fold 3 at the top level waits for the grade 7 image)
    * - 15
      - nextpnr-ecp5 0.11.1 routes at most eight globals. Its router takes the
        promoted clocks in the reverse of their promotion order, which is by
@@ -317,4 +318,74 @@ been run, and "not yet written" means it is named but does not exist yet.
        registered, 11.20 ns from the match to the held request; tb_reg_slice
        (100 checks, 7 dsp cycles for a slave that answers in one); not yet
        written (tb_top.dsp_register_access, whose writes and read-backs of
-       every block tb_reg_slice makes on rrh_dsp_regs alone)
+       every block tb_reg_slice makes on rrh_dsp_regs alone). Row 18 takes
+       the bus further.
+   * - 18
+     - The worst dsp path runs from the dsp bridge's request flag, placed
+       beside its synchronizers, across the die into the decode's held
+       request (11.52 ns in runs/2026-12-21-grade8-diag-match), and the
+       slices' responses return through the AND-OR across the die in one
+       cycle.
+     - Major
+     - The register bus is a pipelined tree. The request passes two registers
+       before the decode and the response one after it, two slices sit in
+       series before each slave, and the decode skips the answered request
+       while it drains from the pipeline. Each channel takes its datapath
+       reset from a register of its own.
+     - tb_reg_slice (14 cycles per access, a drop seen up to 4 cycles late,
+       back-to-back and abandoned requests), tb_top
+     - pass (tb_reg_slice 100 checks, tb_top); the register bus is off the
+       worst dsp paths of runs/2026-12-21-grade8-diag-area
+   * - 19
+     - The full image maps to 61,624 LUT4 and 56,659 FF at 81 % LUT fill, and
+       router2 diverges on half of the seeds. The CFR stages and halfbands
+       keep their delay lines in about 11,000 flip-flops while 120 block RAMs
+       are free.
+     - Major
+     - Delay lines and sample histories move into block RAM and LUT RAM,
+       datapath registers lose their reset, and the fronthaul's RAM enables
+       and resets are copied per RAM pair and port.
+     - tb_cfr, tb_rx_chain, tb_tx_chain at both folds, tb_fh_port, next
+       full-size run
+     - pass (the unit benches bit-exact; runs/2026-12-21-grade8-diag-area:
+       78.9 % LUT, 59.6 % FF, router2 converged on all three seeds, eth_tx
+       and eth_rx met on every seed); dsp still misses (87.5 MHz at best)
+   * - 20
+     - A write of RESET_CTRL bit 5 (eth_rx0) or 1 (eth_tx) over the fronthaul
+       cuts the control channel until power-up, because every request
+       arrives through eth_rx0 and every response leaves through eth_tx.
+     - Major
+     - Bits 1 and 5 start a reset pulse of 1,024 ctl cycles once the
+       response is stored and clear themselves.
+     - tb_top.reset_eth_rx0_alone, tb_top.reset_eth_tx_alone,
+       tb_top.reset_eth_tx_control (the request after the pulse is answered),
+       tb_top.bridge_in_reset
+     - pass
+   * - 21
+     - A capture held up by a lost port leaves a gap, so period k of a
+       capture is no longer at SNAP_FIRST_TIME + k.
+     - Major
+     - A capture takes a period at every capture instant and stores a missing
+       channel as zero, flagged in SNAP_STATUS.gap and counted in SNAP_GAPS.
+     - tb_top.snapshot_clock_stop (426 gap periods predicted and counted)
+     - pass
+   * - 22
+     - The SDRAM controller must keep every command and timing figure under
+       full write load with refresh and read-out, which a bench with an
+       idealized memory cannot show.
+     - Major
+     - An SDRAM model written from the specification's timing table stores
+       the data and fails the test on any illegal command or timing figure.
+     - tb_snapshot (264 checks; the whole part with +full, 8,388,606 words),
+       tb_top.snapshot_stream, tb_top.snapshot_sdram_reset, planted fault
+       F013 (tRP one cycle short)
+     - pass; F013 caught in ``make faults``
+   * - 23
+     - The dsp PLL is held in reset until PLL 1 locks, but its EHXPLLL left
+       PLLRST_ENA at DISABLED, under which the device ignores RST.
+     - Major
+     - PLLRST_ENA is ENABLED on PLL 2.
+     - lint, synthesis and the Trellis database's PLLRST_ENA setting
+     - pass (lint, synthesis); no simulation here models the device PLL's
+       reset, and the netlist model in tb/netlist only drops LOCK while RST
+       is high

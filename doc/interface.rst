@@ -69,6 +69,8 @@ Each transceiver has a 12-bit DDR CMOS receive bus and transmit bus, both at 61.
 
 The transmit bus carries the same arrangement as the receive bus: I of the first channel on the rising edge with the frame strobe high, then Q on the falling edge, then the second channel with the strobe low. The transceivers' enable and TX/RX control lines are not connected, so their state machines are driven over SPI.
 
+When ``x_data_clk`` returns after a stop, the words of the first two clock cycles were set before the stop and leave late by the length of the stop. The transmit samples are then zero until the port's transmit side restarts, one port frame after its receive side. The specification gives the exact rule in section "Lost clocks".
+
 SDRAM
 ~~~~~
 
@@ -1379,7 +1381,9 @@ The radio head sends one uplink frame per port in every frame period (15.625 µs
 
 Consecutive uplink frames of a port carry times exactly 240 apart. Both ports use the one ``RX_DELAY`` and place their samples on one grid, so they send the same time in the same frame period. The AGC changes its gain only at frame boundaries, so one code per channel describes the whole frame, and the baseband unit must undo it before beamforming.
 
-Every frame that contains a stamp at which its sample port was lost, the frame in progress included, has both valid flags clear and all samples zero. The uplink cadence and the sequence numbers continue while a port is lost. After recovery the port restarts at a port frame boundary, and the first frame with its valid flags set starts there. A common slip made while the other port is down moves that port's kept slot and is counted in its slip count, but is not flagged.
+Every frame that contains a stamp at which its sample port was lost, the frame in progress included, has both valid flags clear and all samples zero. The uplink cadence and the sequence numbers continue while a port is lost. After recovery the port restarts at a port frame boundary, and the first frame with its valid flags set starts there. A common slip made while the other port is down moves that port's kept slot and is counted in its slip count, but is not flagged. A sample's stamp is the time at its filters' centre taps, so the last valid frame before a loss and the first after the restart can hold samples near their edge that carry the filters' transient (specification, section "Lost samples").
+
+An eth_tx reset does not restart the sequence numbers. The framer numbers each frame when it opens it, so the frames lost to the reset keep their numbers and you see the loss as a gap. They are the frame on the wire when the reset starts, which ends with an invalid FCS, and every frame whose frame period overlaps the reset, which is counted in ``UL_DROPPED``. A reset of t µs therefore skips at most t / 15.625 (rounded down) + 3 sequence numbers.
 
 .. list-table:: Uplink and downlink payload
    :header-rows: 1
@@ -1526,7 +1530,7 @@ A snapshot read-out sends the SDRAM contents over port 0, up to 96 words per fra
 
 The payload is a run of 32-bit words, big-endian, in address order. The last frame of a read-out holds the remaining words, so it can be shorter.
 
-A capture stores the four channels of each 15.36 Msps period as four 24-bit samples, channel 0 first, each packed as in the sample packing table. The resulting 96 bits form three consecutive words, most significant byte first. Word 3k therefore holds channel 0 of period k in bits 31:8 and the upper byte of channel 1 in bits 7:0. A capture always starts at word 0.
+A capture stores the four channels of each 15.36 Msps period as four 24-bit samples, channel 0 first, each packed as in the sample packing table. The resulting 96 bits form three consecutive words, most significant byte first. Word 3k therefore holds channel 0 of period k in bits 31:8 and the upper byte of channel 1 in bits 7:0. A capture always starts at word 0. Period k has the grid time ``SNAP_FIRST_TIME`` + k, because a capture takes every period. A channel that gave no sample in a period is zero there, and ``SNAP_GAPS`` counts such periods.
 
 Rates and sizes
 ~~~~~~~~~~~~~~~
@@ -1767,7 +1771,7 @@ All global registers are in ctl.
    , , 7:4, grade, RO, image, , Speed grade (8 or 7)
    , , 8, trim, RO, image, , Transmit fractional-delay trim present
    0x0002, SCRATCH, 31:0, value, RW, 0, now, Free for software
-   0x0003, RESET_CTRL, 6:0, hold, RW, 0, now, "Holds a domain in reset while its bit is 1. Bit 0 dsp datapath, 1 eth_tx, 2 sdram, 3 trx_a, 4 trx_b, 5 eth_rx0, 6 eth_rx1. Every control request arrives through eth_rx0, so a hold of bit 5 written over the fronthaul cannot be released by a later request and lasts until power-up"
+   0x0003, RESET_CTRL, 6:0, hold, RW, 0, now, "Bit 0 dsp datapath, 1 eth_tx, 2 sdram, 3 trx_a, 4 trx_b, 5 eth_rx0, 6 eth_rx1. Bits 0, 2, 3, 4 and 6 hold their domain in reset while they are 1. Writing 1 to bit 1 or 5 resets that domain for 1,024 ctl cycles (25.6 µs), starting once the response of the writing request is stored and sent, and the bit reads 1 from the write until the reset ends. Writing 0 to bit 1 or 5 has no effect"
    0x0004, RESET_CMD, 0, ctl, W1, , now, "Commanded ctl reset, started once the current request's response is stored"
    0x0005, RESET_STATUS, 6:0, in_reset, RO, 0x7F, , "Domain in reset for any cause, bit order as RESET_CTRL"
    0x0006, CLOCK_STATUS, 6:0, clock_ok, RO, 0, , "Clock present and usable, bit order as RESET_CTRL. trx bits follow the sample port monitors, eth_rx bits the receive clock monitors, the others PLL lock"
@@ -1943,6 +1947,8 @@ Channels 1 to 3 use the same offsets in blocks 0x09 to 0x0B.
 
 The transmit chain keeps no underrun count. A downlink sample that is missing when the chain reads it is counted by the jitter buffer read of the fronthaul port that serves the channel. You read the counts of channels 0 and 1 in ``UNDERRUN_0`` and ``UNDERRUN_1`` of block 0x0C (0x0C03 and 0x0C04), and those of channels 2 and 3 in the same registers of block 0x0D.
 
+A datapath reset stops the transmit streams at once. The reset empties the sample ports' transmit FIFOs as it is asserted, and only the port sample already in a port's launch registers still leaves, so at most one sample of each channel reaches the transmit bus after the reset. The bus then carries zeros with its frame strobe running.
+
 Fronthaul ports (0x0C, 0x0D)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1996,28 +2002,30 @@ The snapshot engine copies the four receive streams, or the four transmit inputs
 
    0x0E00, SNAP_CTRL, 0, source, RW, 0, arm, "0 receive chain outputs, 1 transmit chain inputs (dsp)"
    , , 2:1, trigger, RW, 0, arm, "0 start at once, 1 start at SNAP_START_TIME, 2 start on a write of SNAP_CMD.trigger. An arm with 3 is refused (dsp)"
-   0x0E01, SNAP_START_TIME, 31:0, time, RW, 0, arm, "Start time in 15.36 Msps periods (dsp)"
+   0x0E01, SNAP_START_TIME, 31:0, time, RW, 0, arm, "Start time in 15.36 Msps periods of the grid, which are bits 32:1 of the sample time. An arm with trigger 1 is refused unless this time is 1 to 2^31 − 1 periods ahead (dsp)"
    0x0E02, SNAP_LENGTH, 21:0, periods, RW, 2796202, arm, "15.36 Msps periods to capture, 1 to 2,796,202. An arm with any other value is refused (dsp)"
    0x0E03, SNAP_CMD, 0, arm, W1, , now, "Arms a capture with the settings of SNAP_CTRL, SNAP_START_TIME and SNAP_LENGTH. Refused while a capture is waiting or running and while the SDRAM is not ready (dsp)"
    , , 1, stop, W1, , now, "Ends a waiting or running capture after the current period (dsp)"
    , , 2, trigger, W1, , now, "Starts a capture armed with trigger 2 at the next period. Ignored in every other state (dsp)"
    0x0E04, SNAP_STATUS, 2:0, state, RO, 0, , "0 idle, 1 armed and waiting for its trigger, 2 capturing, 3 done (length reached or stopped), 4 aborted by an sdram reset, 5 ended by an overflow (dsp)"
-   , , 8, refused, RO, 0, , "Last arm refused, because busy or because the start time was not ahead. Cleared by the next accepted arm (dsp)"
+   , , 8, refused, RO, 0, , "Last arm refused for one of the reasons given at SNAP_CTRL, SNAP_START_TIME, SNAP_LENGTH and SNAP_CMD.arm. Cleared by the next accepted arm (dsp)"
    , , 9, overflow, RO, 0, , "The last capture ended early because the capture FIFO was full. Cleared by the next accepted arm (dsp)"
-   0x0E05, SNAP_FIRST_TIME, 31:0, time, RO, 0, , "Time of the first captured period (dsp)"
+   , , 10, gap, RO, 0, , "A period of the last capture lacked a sample of at least one channel, which is stored as zero. Cleared by the next accepted arm (dsp)"
+   0x0E05, SNAP_FIRST_TIME, 31:0, time, RO, 0, , "Grid time of the first captured period, in 15.36 Msps periods as SNAP_START_TIME (dsp)"
    0x0E06, SNAP_CAPTURED, 21:0, periods, RO, 0, , "Periods captured so far (dsp)"
    0x0E07, SNAP_OVERFLOWS, 15:0, count, RO, 0, , "Captures ended by an overflow of the capture FIFO, wrapping (dsp)"
+   0x0E08, SNAP_GAPS, 15:0, periods, RO, 0, , "Periods of the last capture stored with a missing sample, saturating at 65,535. Cleared by the next accepted arm (dsp)"
    0x0E80, READ_OFFSET, 22:0, word, RW, 0, arm, "First word of the read-out (sdram)"
    0x0E81, READ_LENGTH, 23:0, words, RW, 0x800000, arm, "Words to read, 1 to 8,388,608. The address wraps at the end of the memory (sdram)"
-   0x0E82, READ_CMD, 0, start, W1, , now, "Starts a read-out. Refused while a read-out runs (sdram)"
+   0x0E82, READ_CMD, 0, start, W1, , now, "Starts a read-out. Refused while a read-out runs, while the SDRAM is not ready and when READ_LENGTH is outside 1 to 8,388,608 (sdram)"
    , , 1, stop, W1, , now, "Stops a read-out after the word being read (sdram)"
    0x0E83, READ_STATUS, 0, busy, RO, 0, , "Read-out running (sdram)"
    , , 1, refused, RO, 0, , "Last start refused. Cleared by the next accepted start (sdram)"
-   , , 2, aborted, RO, 0, , "Last read-out ended by the start of a capture or by an sdram reset (sdram)"
+   , , 2, aborted, RO, 0, , "Last read-out ended by the start of a capture, an sdram reset or an eth_tx reset. After an sdram reset that met a running read-out, the bit reads 1 from the release until the next accepted start, and a datapath reset does not clear it (sdram)"
    , , 3, ready, RO, 0, , "SDRAM power-up sequence done, about 200 µs after the sdram reset (sdram)"
    , , 4, waiting, RO, 0, , "The read-out has caught up with a running capture and waits for its next words (sdram)"
    0x0E84, READ_POSITION, 22:0, word, RO, 0, , "Offset of the next word to read (sdram)"
-   0x0E85, CAPTURE_WORDS, 23:0, words, RO, 0, , "Words written by the last capture (sdram)"
+   0x0E85, CAPTURE_WORDS, 23:0, words, RO, 0, , "Words written by the last capture. A capture ended by a datapath reset can stop inside a period, so the count need not be a multiple of 3. Only the first CAPTURE_WORDS / 3 periods, rounded down, are whole (sdram)"
 
 Serial masters (0x0F)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2050,7 +2058,7 @@ All serial masters are in ctl. SCLK and MDC run at 40 MHz / (2 × (divider + 1))
    , , 1, refused, RO, 0, , "A command was refused. Cleared by the next accepted command"
    , , 31:16, data, RO, 0, , Data of the last read
 
-The DAC master sends a new code whenever the discipline loop produces one. A code produced while a transfer runs is sent when that transfer ends, and only the newest such code is sent.
+The DAC master sends a new code whenever the discipline loop produces one. A code produced while a transfer runs is sent when that transfer ends, and only the newest such code is sent. Right after power-up the master sends 0x8000 once, in the reset format of ``DAC_CTRL``, before the loop produces its first code.
 
 Where requests meet
 -------------------

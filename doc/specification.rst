@@ -356,12 +356,24 @@ coded.
      - synchronizer
    * - dsp
      - sdram
-     - capture words
+     - capture words, with a start mark that carries ``SNAP_FIRST_TIME``
+       ahead of a capture's first word and an end mark after its last
      - async FIFO
    * - sdram
      - eth_tx
-     - read-out words
+     - read-out words, each read-out led by a mark with its first offset and
+       a mark with ``SNAP_FIRST_TIME``, which eth_tx holds as
+       ``readout_time`` from the read-out's first word to the next
+       read-out's first word
      - async FIFO
+   * - sdram
+     - dsp
+     - SDRAM ready level, from a register
+     - synchronizer
+   * - dsp
+     - sdram
+     - capture running level, low while the datapath reset is asserted
+     - synchronizer
    * - eth_rx0
      - ctl
      - control requests
@@ -440,6 +452,21 @@ times them as inputs of an IOLOGIC clocked by RXC, so its report shows eth_tx
 to eth_rx0 and eth_rx1 paths that end on them. Those paths carry no data into
 eth_rx and need no bound. A step can move an RXD or RX_CTL edge across the
 sampling edge, so a frame received during a step can fail its FCS.
+
+DATA_CLK edges
+--------------
+
+Inside trx every fabric path starts and ends on the rising edge of DATA_CLK.
+The IDDRX1F hands over both samples of a DATA_CLK period at the rising edge,
+and the ODDRX1F takes both words of a period at the rising edge, so the
+half-cycle steps stay inside the I/O cells. The one exception is the
+falling-edge synchronizer of the grid toggle (section "Time, latency and
+skew", "Phase reading"). Its second flip-flop feeds one rising-edge flip-flop
+with no logic in between, and that path must arrive within the shortest low
+phase of DATA_CLK (7.32 ns at 45 % duty cycle) less 0.10 ns of clock skew, so
+within 7.22 ns from the falling edge. Its flip-flops have no reset, because
+the monitor reset is released on the rising edge and would add a path from
+that edge to the falling one.
 
 Bounding the routed crossings
 -----------------------------
@@ -521,6 +548,13 @@ register bridge answers accesses to it at once (see below).
        progress ends with status aborted, and the memory contents are lost.
      - the capture source and framers in dsp, eth_tx, ctl
 
+Every control request arrives through eth_rx0 and every response leaves
+through eth_tx, so a register reset of either domain is a pulse and not a
+hold. It starts once the response of the writing request is stored and sent,
+as the commanded ctl reset does, and ends by itself (``RESET_CTRL`` in the
+Interface document gives its length). The response can still be lost in an
+eth_tx reset, and its repeat is then answered from the stored copy.
+
 A reset of the dsp domain, of a sample port or of a fronthaul port leaves the
 master time and the grid seeding rule unchanged, so the fronthaul-to-antenna
 latency is the same after the reset as before it.
@@ -557,6 +591,14 @@ Both sides stay in reset until each has seen the other's reset, and are
 released only after the slower side has run for at least four of its cycles
 since then. A side whose clock has stopped cannot answer, so the running side
 stays in reset with ready and valid low until that clock returns.
+
+The asynchronous FIFO cell (``rrh_async_fifo``) first takes the reset of each
+side into a reset synchronizer of its own in that side's clock, and passes
+that copy on. The crossing then starts at a register placed with the FIFO,
+which keeps it within the bound of section "Bounding the routed crossings". A
+reset source that serves much of the die, such as the power-up reset, is too
+far from most FIFOs to meet it. The copy adds two cycles of its side's clock
+to the release.
 
 Clock monitors
 --------------
@@ -595,6 +637,21 @@ Lost clocks
      - nothing in the image
      - every clock but the RXC clocks stops
      - not handled, the image is reloaded
+
+The trx side sees a stop of DATA_CLK only through the grid index
+synchronizer, at the third rising edge after the clock returns. The words for
+the first two DATA_CLK cycles after the return were set before the stop, and
+they leave as they are, late by the length of the stop:
+
+* after a stop at the start of a port sample, the whole port sample that was
+  due at the stop,
+* after a stop inside a port sample, the rest of that port sample and the
+  first cycle of the next, with TX_FRAME high.
+
+From the third cycle on, TX data are zero until the transmit side restarts at
+the first slot of the frame after the receive restart (section "Kept slot and
+restart"). A clock that returns after the port has been marked lost finds its
+trx domain held in reset, so nothing set before the stop leaves.
 
 Bridge time-out and reset
 -------------------------
@@ -648,9 +705,14 @@ The uplink framer starts a frame on every stamp that is a multiple of 240
 (section "Time, latency and skew", "Frame cadence and timestamps"), so its
 frames follow the time base exactly. It fills the header with the time of the
 first sample, the AGC gain of each channel, the slip state and count of its
-sample port and the channel valid flags. A channel whose sample port is lost
-sends zeros and is flagged invalid for the whole frame, the frame in progress
-included.
+sample port and the channel valid flags.
+
+A frame is judged lost by the stamps it carries. With T its first stamp and R
+the receive delay (``RX_DELAY``), its samples have their filters' centre taps
+on port slots 2(T + R) to 2(T + R) + 479. If the sample port was lost at any
+of these slots, both channels are flagged invalid and the payload is sent as
+zeros, the frame in progress included. Section "Lost samples" explains why the
+chain's own mark is not used and what the frames next to a loss carry.
 
 The deframer accepts a downlink frame only if it passes the receive checks
 (Interface document, section "Receive checks") and its time is inside the
@@ -695,6 +757,46 @@ out of service its eth_rx domain is held in reset. The count of the last
 window is readable in ``RXC0_COUNT`` and ``RXC1_COUNT`` (Interface document,
 section "Global (0x00)").
 
+Register answer time
+--------------------
+
+The event counters of each register bank of a port sit in LUT RAM and are
+updated by one engine that visits the bank's counters in turn, three cycles
+each. A counter read first waits one full visit (3N + 1 cycles for a bank of
+N counters), so that it includes every event counted before the request. It
+then takes the memory port in a cycle without an update, which can cost two
+more cycles, and the value passes four registers on its way to the master.
+Every other register answers in the cycle after the request.
+
+Cycles are counted in the bank's clock. The first is the clock edge at which
+the port takes the request, which for a request held through a reset of the
+domain is the first edge after the release. The last is the edge at which the
+master takes the answer. The port delays the release of its eth_tx reset by
+one cycle, so a request held through an eth_tx reset takes one cycle more than
+the table gives.
+
+.. list-table:: Register answer time
+   :header-rows: 1
+
+   * - Bank
+     - Counters (N)
+     - Counter read, at most (3N + 7)
+     - Other registers
+   * - dsp, offsets 0x00 to 0x7F
+     - 5
+     - 22 cycles
+     - 2 cycles
+   * - eth_rx, offsets 0x80 to 0xBF
+     - 8
+     - 31 cycles
+     - 2 cycles
+   * - eth_tx, offsets 0xC0 to 0xFF
+     - 4
+     - 19 cycles
+     - 2 cycles
+
+Each is far below the register bridge's time-out of 256 ctl cycles.
+
 Control frames
 --------------
 
@@ -707,6 +809,16 @@ A snapshot frame carries up to 96 words and, in its header, the memory offset
 of its first word (Interface document, section "Snapshot"). One goes out in
 every frame period not taken by a control response. The full 389-byte gap
 payload would hold 97 words, but 96 keep whole groups of three words.
+
+A frame closes with its 96th word or with the last word of a read-out. A
+read-out that is stopped or aborted has no last word, and the port then closes
+a part-filled frame after 4,095 eth_tx cycles without a word (its idle limit),
+which is 4,097 cycles after the last word it took. After such a read-out,
+eth_tx holds the first word and the time of the next read-out back for 4,608
+cycles, so that neither can enter the open frame. The hold starts at least one
+cycle after the last word, and 4,096 cycles would therefore be enough. The
+other 512 are margin. The hold is derived in the RTL from the idle limit
+(``SNAPSHOT_IDLE_LIMIT``), which the port and the snapshot engine share.
 
 
 Snapshot engine
@@ -737,17 +849,61 @@ first word. That is 46.08 M words per second.
      - one auto-refresh every 1,500 cycles (15.0 µs, against 15.6 µs for
        4,096 in 64 ms), 10 cycles each with the precharge (A12)
    * - Read latency
-     - 3 sdram cycles from READ command to captured data (CAS latency 2)
+     - 5 sdram cycles from a READ on the controller's outputs to its word on
+       ``sdram_dq_rise``: the output cell launches the READ one cycle later,
+       the input cell captures the word three cycles after that (CAS latency
+       2 and the half-period clock lead) and presents it one cycle later
    * - Capture length
      - 8,388,608 words / 46.08 M words per second = 182 ms
 
-The controller writes whole 512-word rows in address order. Because the bank
-bits sit below the row bits, consecutive rows fall in consecutive banks, and
-the next bank is activated while the current row is still being written. Row
-changes then cost no data cycles, refresh takes 0.7 % of cycles, and the
-controller sustains about 98 % against the specification's 70 % and a load of
-52 % with capture and read-out together. The capture FIFO covers a refresh, a
-row change and a read-out burst at the full capture rate.
+The controller serves two streams with one READ or WRITE per cycle: the
+capture's writes, in address order from word 0, and the read-out's reads, in
+address order from ``READ_OFFSET``. Each stream keeps its own row open. When
+its column wraps, it opens the row of the next bank, after a PRECHARGE if that
+bank holds another row, which costs three cycles, or five with the precharge.
+The writes keep the bus for up to 128 words while reads wait, and the reads
+for up to 32 words while writes wait. A stream with nothing to do gives way at
+once. Refresh comes before both streams, as described in the subsection
+below.
+
+The efficiency was measured in a bench of the controller alone, kept outside
+the repository, with its I/O cells and an SDRAM model that checks every figure
+of the timing table below. The bench counts READ and WRITE commands over
+300,000 cycles after the power-up sequence.
+
+.. list-table:: Measured SDRAM efficiency
+   :header-rows: 1
+
+   * - Load
+     - Data cycles
+     - Writes
+     - Reads
+   * - writes always waiting
+     - 98.6 %
+     - 98.6 %
+     - 0
+   * - writes and reads always waiting
+     - 95.6 %
+     - 76.2 %
+     - 19.5 %
+   * - writes at the capture rate, reads always waiting
+     - 92.7 %
+     - 46.1 %
+     - 46.6 %
+
+All three meet the required 70 % (2.24 Gb/s). The unit testbench (tb/snapshot,
+test efficiency, run in every CI) measures the same figure from the SDRAM
+model's command log with a capture running and a read-out kept behind it with
+its sink always ready, and reports 87.4 % data cycles against 70 %. The
+capture FIFO holds 1,024
+entries in two block RAMs against a worst-case fill of about 35, because the
+writes wait at most about 70 cycles (a refresh, a read batch with the row
+changes of both streams and the read-to-write turnaround, and a row change of
+their own), in which 32 words arrive. The bench saw at most 26 words waiting.
+A period finds the capture FIFO full when fewer than 12 entries are free. The
+read-out FIFO also holds 1,024 entries. Reads stop when the words in it
+and in flight would leave fewer than 16 entries free, and start again when 128
+are free, so they come in runs.
 
 A capture is armed by register and starts on its trigger, which is the arm
 itself, the grid's sample time reaching a programmed time (compared on the
@@ -764,6 +920,56 @@ capture. It sends only words that are already written and waits when it has
 caught up. Starting a capture while a read-out runs ends the read-out with
 status aborted, because the capture overwrites the memory from word 0. An
 sdram reset ends either with status aborted.
+
+The capture takes one period at every even grid strobe. The period with grid
+time T (bits 32:1 of the sample time) holds, for each channel, the last sample
+that arrived after the even strobe of grid time 2T − 2 and up to and including
+the even strobe of 2T, which is where the receive chains and the jitter
+buffers present their outputs. A channel that gave no sample in that window is
+stored as zero and the period is counted in ``SNAP_GAPS``, so period k of a
+capture always has grid time ``SNAP_FIRST_TIME`` + k. Such gaps come from the
+receive source. The receive chains of a lost sample port stop their valid
+strobes while the port is held in reset, whereas the jitter buffers give a
+zero sample at every strobe while a fronthaul port is lost. The window that
+holds an accepted arm counts only if every channel gave a sample after the
+arm, because the arm can change the source. ``SNAP_START_TIME`` and
+``SNAP_FIRST_TIME`` are grid times in 15.36 Msps periods. For the receive
+source, the samples of the period with grid time T carry the uplink stamp
+T − P_rx/2 − R (section "Frame cadence and timestamps"). A dsp register access
+can wait two extra cycles, because the capture takes no access in the two
+cycles before it acts on a period.
+
+The capture control in dsp sends its words to sdram through the capture FIFO.
+A start mark, which carries ``SNAP_FIRST_TIME``, goes ahead of the first word
+of a capture and an end mark follows its last word. sdram takes the marks in
+order with the words. The start mark sets the write address and
+``CAPTURE_WORDS`` to 0 and ends a running read-out with status aborted, just
+before the first word of the new capture is written. Until the end mark, a word
+is read only when its address is below the write address, and
+``READ_STATUS.waiting`` is set while the read-out has caught up. The capture
+reports done a few cycles before its last words reach the SDRAM, and the
+interlock covers that gap because it ends only with the end mark.
+
+The read-out FIFO carries two marks ahead of the words of each read-out: its
+first offset and ``SNAP_FIRST_TIME``. eth_tx numbers the words from the
+offset. It changes ``readout_time`` one cycle before it offers the first word
+of the new read-out, in a cycle in which the fronthaul port is ready for a
+word. The last frame of the read-out before has closed by then, with its last
+word or within the hold of section "Snapshot read-out frames". Every frame
+header therefore has the time of its own capture, and ``readout_time`` holds
+that time on every word of the read-out. The last word of a read-out that
+reaches its length is marked last.
+
+An sdram reset also clears the read-out's status. A copy of the busy level in
+a flip-flop without reset keeps the fact that a read-out was running, and
+``READ_STATUS.aborted`` shows it from the release until the next accepted
+start. Configuration clears the copy, and a datapath reset cannot change it,
+because it follows only the starts and ends of read-outs in sdram. An eth_tx
+reset empties the read-out FIFO and ends a running read-out with status
+aborted. A datapath reset ends a capture without an end mark. sdram then sees
+the capture's running level fall and stops holding the read-out back, and
+because the words still in the FIFO are lost, ``CAPTURE_WORDS`` can end inside
+a period.
 
 
 SDRAM controller
@@ -835,8 +1041,13 @@ tRFC apart, and LOAD MODE REGISTER with A[12:0] = 0x020 (burst length 1,
 sequential, CAS latency 2, burst writes as programmed). It reports ready
 (``READ_STATUS.ready``) tMRD after that, about 201 µs after the release.
 
-Refresh closes every bank with PRECHARGE ALL, which also bounds the time a
-row stays open to one refresh interval, far below tRAS maximum. A WRITE that
+Refresh comes before both streams and is never postponed. When the
+1,500-cycle timer runs out, no new READ or WRITE starts, PRECHARGE ALL follows
+as soon as tRAS and tWR allow, and AUTO REFRESH follows tRP after that. Two
+AUTO REFRESH commands are therefore at most 1,515 cycles (15.15 µs) apart
+under any load. The longest gap is the first one after the power-up sequence,
+and later gaps are at most 1,504 cycles. Refresh closes every bank with PRECHARGE ALL, which also bounds the
+time a row stays open to one refresh interval, far below tRAS maximum. A WRITE that
 follows a READ waits at least four cycles after it, because the SDRAM holds
 the read data until tHZ after the clock edge two cycles after the READ, and
 the controller drives DQ from its output cells half a period ahead of the
@@ -846,130 +1057,172 @@ low for every access except during the power-up sequence.
 Resources
 =========
 
-The multiplier counts of the receive chain, the transmit chain and the CFR
-come from the model's operation counts, given per stage and fold in sections
-"Chain resources" and "Crest-factor reduction". The time base uses no
-multiplier block, because the discipline loop forms its two products in
-shift-add multipliers in ctl (section "GPS discipline loop"). The EBR counts
-of the chains, the CFR and the jitter buffers are exact, and the other EBR
-counts are estimates. Two units have been placed and routed out of context at
-grade 8 and fold 4, and their LUT4 figures are the results of those runs: the
-CFR used 3,999 LUT4 and 4,370 FF per channel, and the time base 2,229 LUT4 and
-1,282 FF. The time base was run while its loop still used two MULT18X18D, and
-its figure in the table adds 362 LUT4 for the two shift-add multipliers, from
-synthesis of the multiplier alone (181 LUT4 and 96 FF each, a carry cell
-counted as two LUT4). Every other LUT4 figure is an estimate before synthesis.
-The fractional-delay trim is also an estimate. Taken as a four-tap complex
-filter at 30.72 Msps with eight real products per sample, it needs two
-multipliers per channel at fold 4 and three at fold 3, and under a tenth of
-the transmit chain's LUTs.
+The table gives the resources of each unit in the whole image, from
+synthesis of commit 270d1f3 with ``make resources``, counted by instance path
+in the flattened netlist (scripts/synth_units.py). A CCU2C counts as two LUT4
+and a TRELLIS_DPR16X4 as four, as nextpnr packs them. Fold 3 is the grade 7
+image, synthesized for its counts. The estimates are those of the
+requirements, and the design is neither padded nor cut to meet them. The top
+level holds the resets, the register bridges, the pipelined dsp register bus
+with its 36 slices and the logic beside the I/O cells, for which the estimate
+has no row of its own.
 
-.. list-table:: Resources per unit
+.. list-table:: Resources per unit, whole image
    :header-rows: 1
 
    * - Unit
      - Count
-     - LUT4
-     - LUT4 source
+     - LUT4, estimate
+     - LUT4, fold 4
+     - FF, fold 4
+     - EBR, estimate
      - EBR
+     - MULT18X18D, estimate
      - MULT18X18D, fold 4
+     - LUT4, fold 3
      - MULT18X18D, fold 3
-     - Source of the multiplier count
    * - Sample port
      - 2
      - 1,200
-     - estimate
+     - 3,080
+     - 1,812
      - 0
      - 0
      - 0
-     - none used
+     - 0
+     - 3,095
+     - 0
    * - Receive chain
      - 4
-     - 13,600
-     - estimate
-     - 0
-     - 32
+     - 11,200
+     - 18,885
+     - 14,177
+     - 8
+     - 8
      - 40
-     - model
+     - 32
+     - 20,130
+     - 40
    * - Transmit chain
      - 4
-     - 8,200
-     - estimate
-     - 0
-     - 32
-     - 44
-     - model
-   * - Fractional-delay trim
-     - 4
-     - 800
-     - estimate
-     - 0
+     - 10,000
+     - 10,495
+     - 10,240
      - 8
-     - 12
-     - estimate
+     - 8
+     - 36
+     - 32
+     - 11,680
+     - 44
    * - CFR
      - 4
-     - 15,996
-     - out of context, 3,999 per channel
+     - 12,000
+     - 13,795
+     - 10,980
+     - 16
      - 16
      - 24
+     - 24
+     - 15,096
      - 32
-     - model
    * - Fronthaul port
      - 2
      - 6,000
-     - estimate
-     - 68 (64 exact)
+     - 6,869
+     - 6,326
+     - 68
+     - 71
      - 0
      - 0
-     - none used
-   * - Snapshot engine
+     - 6,833
+     - 0
+   * - Snapshot engine, SDRAM controller
      - 1
      - 2,500
-     - estimate
+     - 1,938
+     - 1,446
      - 6
-     - 0
-     - 0
-     - none used
-   * - Time base
-     - 1
-     - 2,591
-     - out of context, plus the shift-add multipliers
-     - 0
-     - 0
-     - 0
-     - none used
-   * - Control
-     - 1
-     - 2,000
-     - estimate
      - 4
      - 0
      - 0
-     - none used
-   * - Total with trim
-     -
-     - 52,887
-     -
-     - 94
-     - 96
-     - 128
-     -
+     - 1,858
+     - 0
+   * - Time base
+     - 1
+     - 1,200
+     - 2,752
+     - 1,540
+     - 0
+     - 0
+     - 2
+     - 0
+     - 2,780
+     - 0
+   * - Control unit
+     - 1
+     - 2,000
+     - 870
+     - 727
+     - 4
+     - 1
+     - 0
+     - 0
+     - 635
+     - 0
+   * - Top level (resets, bridges, register bus, I/O)
+     - 1
+     - -
+     - 3,485
+     - 4,602
+     - -
+     - 0
+     - -
+     - 0
+     - 3,786
+     - 0
+   * - Total
+     - -
+     - 46,100
+     - 62,169
+     - 51,850
+     - 110
+     - 108
+     - 102
+     - 88
+     - 65,893
+     - 116
    * - LFE5U-85F
-     -
+     - -
+     - -
      - 83,640
-     -
+     - 83,640
+     - -
      - 208
+     - -
      - 156
+     - 83,640
      - 156
-     -
 
-Per channel the receive chain takes 8 multipliers at fold 4 and 10 at fold 3,
-the transmit chain 8 and 11 and the CFR 6 and 8. The chains keep their delay
-lines in registers and use no EBR, and the CFR uses 4 EBR per channel, a
-pulse and reciprocal square root ROM and a delay line for each of its two
-stages. A channel, made of its receive chain, transmit chain and CFR, takes 22
-multipliers at fold 4 and 29 at fold 3, plus the trim.
+The image uses 62,169 LUT4 at fold 4 and 65,893 at fold 3, 35 % and 43 % over
+the estimate of 46,100, and it fits the device at both folds (74 % and 79 %
+of the LUT4). The largest overruns are the receive chain, whose halfband
+adder trees are registered at every level, and the top level. The
+multipliers stay below the estimate of 102, because the time base forms its
+two products in shift-add multipliers in ctl (section "GPS discipline loop").
+The fold 3 count leaves out the transmit fractional-delay trim, which is not
+written yet. Taken as a four-tap complex filter at 30.72 Msps with eight real
+products per sample, it needs two multipliers per channel at fold 4 and three
+at fold 3.
+
+The multiplier counts of the receive chain, the transmit chain and the CFR
+match the model's operation counts, given per stage and fold in sections
+"Chain resources" and "Crest-factor reduction". Per channel the receive chain
+takes 8 multipliers at fold 4 and 10 at fold 3, the transmit chain 8 and 11
+and the CFR 6 and 8. Each chain keeps its halfband delay line in two block
+RAM, and the CFR uses 4 per channel, a pulse and reciprocal square root ROM
+and a delay line for each of its two stages. A channel, made of its receive
+chain, transmit chain and CFR, takes 22 multipliers at fold 4 and 29 at fold
+3, plus the trim.
 
 .. list-table:: Multipliers per half
    :header-rows: 1
@@ -1082,7 +1335,11 @@ centre clock columns are 67 and 68, so the channel regions split the
 multipliers at the centre as table "Multipliers per half" assumes. Multipliers
 lie in rows 10, 34 and 58 and block RAM in rows 22, 46, 70 and 82, so every
 channel region, at full height, reaches all of them, and the fronthaul
-regions (rows 12 to 75) reach the block RAM rows 22, 46 and 70.
+regions (rows 12 to 75) reach the block RAM rows 22, 46 and 70. A banded
+floorplan, with each channel in a band 24 rows high around one multiplier
+row, shortened the placer's dsp paths but did not route
+(runs/2026-12-21-grade8-diag-bands), so the channels keep strips of the full
+height.
 
 .. list-table:: Floorplan regions
    :header-rows: 1
@@ -1096,7 +1353,7 @@ regions (rows 12 to 75) reach the block RAM rows 22, 46 and 70.
      - channel0
      - 0 to 37
      - 0 to 95
-     - 22 multipliers and 4 block RAM of channel 0
+     - 22 multipliers and 8 block RAM of channel 0
    * - ``g_channel[1]``
      - channel1
      - 31 to 67
@@ -1128,10 +1385,26 @@ regions (rows 12 to 75) reach the block RAM rows 22, 46 and 70.
      - 0 to 45
      - 0 to 60
      - the control unit's block RAM
+   * - ``g_port[0]`` trx domain
+     - trx_a
+     - 0 to 16
+     - 44 to 95
+     - every flip-flop and LUT RAM clocked by a_data_clk (259 flip-flops
+       and 72 RAM cells in c02e3b8)
+   * - ``g_port[1]`` trx domain
+     - trx_b
+     - 110 to 126
+     - 44 to 95
+     - the same for b_data_clk
+
+The trx regions lie at the left and right edges beside the sample-bus pins
+(X 0 and X 126, rows 47 to 92), because the trx misses of earlier runs came
+from sample port logic placed far from its pins. They select cells by the
+name of their clock net rather than by instance.
 
 Neighbouring channel regions overlap in columns 31 to 37 and 94 to 99, and
-the fronthaul and control regions lie over the channel regions. The script
-stops the run when a region receives no cells, which means that the instance
+the fronthaul, control and trx regions lie over the channel regions. The
+script stops the run when a region receives no cells, which means that the instance
 names have changed, or when its cells need more sites of a kind than the
 region holds, and it prints each region's use against its sites.
 

@@ -121,6 +121,17 @@ A decimator output is marked when either of its two newest inputs (2m - 1 and
 integrator for that sample, and it stops the IQ estimator and the AGC from
 updating at the end of the frame that contains it.
 
+This mark only holds the chain's adaptive stages. It follows the newest inputs
+and so runs 55 port slots ahead of the stamps, which are set by the centre
+taps. The uplink valid flags follow the stamps instead (section "Uplink
+framer and deframer"), so that a frame is flagged exactly when a stamp it
+carries was lost. The halfband and channel filters reach 55 port slots either
+side of the centre tap. The last valid frame before a loss can therefore end
+with up to 28 samples whose filters already take in the zeros of the loss, and
+the first valid frame after a restart can begin with up to 28 samples whose
+filters still take in zeros from before it. Those samples carry the filter
+transient under valid flags.
+
 DC removal
 ----------
 
@@ -812,7 +823,8 @@ Multipliers are counted from the products above, time-shared within the
 fold. A multiplier offers fold products per 30.72 Msps sample, and a
 15.36 Msps stage has two samples for each of its outputs. Each count below
 fills its slots as shown, and the counts at fold 3 are not the fold 4 counts
-scaled. LUT counts are estimates before synthesis.
+scaled. LUT counts are estimates before synthesis, and the synthesized counts
+are in section "Resources".
 
 .. list-table:: Receive chain resources
    :header-rows: 1
@@ -839,7 +851,7 @@ scaled. LUT counts are estimates before synthesis.
      - 0
      - 0
      - 0
-     - 0
+     - 2
      - 700
    * - Channel filter
      - 24
@@ -863,7 +875,7 @@ scaled. LUT counts are estimates before synthesis.
      - 28.75
      - 8
      - 10
-     - 0
+     - 2
      - 3,400
 
 .. list-table:: Transmit chain resources (CFR excluded)
@@ -891,7 +903,7 @@ scaled. LUT counts are estimates before synthesis.
      - 0
      - 0
      - 0
-     - 0
+     - 2
      - 500
    * - Precorrection and pins
      - 4
@@ -903,14 +915,15 @@ scaled. LUT counts are estimates before synthesis.
      - 29
      - 8
      - 11
-     - 0
+     - 2
      - 2,050
 
 The channel filter's delay line is kept in registers (47 × 32 bits per
 filter), because its multipliers read different taps in the same dsp cycle,
 which one EBR cannot supply. The coefficients sit in small LUT ROMs, one per
-multiplier, holding the taps that multiplier handles. No chain stage uses an
-EBR.
+multiplier, holding the taps that multiplier handles. Each halfband keeps its
+delay line in a block RAM ring per rail, two EBR per chain, and forms its tap
+pairs as it reads them.
 
 The totals per channel and per half of the device, with the CFR and the
 fractional-delay trim, are in section "Resources".

@@ -119,7 +119,9 @@ is
 
 which is positive when the master time is ahead of GPS. The loop runs once for
 each second. The time is never stepped while streaming, only slewed through
-the TCXO frequency.
+the TCXO frequency. Right after power-up the time base sends code 32768
+(0x8000) to the DAC once, before the loop produces its first code, so that the
+TCXO starts in the middle of its range.
 
 In-window tracking
 ~~~~~~~~~~~~~~~~~~
@@ -511,9 +513,10 @@ Loss
 A port is lost when the sample for one of its slots is missing, when the entry
 read for a slot carries a grid toggle value that does not fit its slot, or
 when a window shows a phase jump or an anomaly. Whether a port sample was
-written into the receive FIFO is decided by the port's own clock: the sample
-is written at the rising edge that starts the next port sample, and a stopped
-clock never writes it. The receive FIFO must make every written entry visible
+written into the receive FIFO is decided by the port's own clock. The sample
+is written at the rising edge that starts the port sample after next, two
+samples after its own start, and a clock that stops before that edge does not
+write it in time. The receive FIFO must make every written entry visible
 to the dsp side at least one sample before its slot is read, at every lead, so
 the dsp side never depends on when the entry became visible. Loss is therefore
 decided without counting dsp cycles, and a 150 ns stop is a loss at both folds.
@@ -525,7 +528,7 @@ clock's own lattice leaves the readings unchanged, so the missing samples are
 the primary check.
 
 For a port with lead l (samples) whose clock stops at time t, the first
-missing slot is ceil(t x 30.72 MHz + l - 1).
+missing slot is ceil(t x 30.72 MHz + l - 2).
 
 While a port is lost:
 
@@ -656,6 +659,38 @@ write and a read-and-clear on the same word in the same cycle is therefore
 excluded, not defined. The jitter buffer testbench asserts that every write lands at least
 64 stamps ahead of the read position. The model raises an error if an accepted
 write comes within 60 stamps of the read.
+
+Tag width
+~~~~~~~~~
+
+The address gives a stamp's low 13 bits and the tag its next 12, so a word
+matches a read only if it was written or cleared for the same stamp modulo
+2^25. The tag tells apart the laps of the buffer, 4,096 of them (2.18 s), that
+share an address. The rules above keep the laps a word can hold far fewer:
+
+* Writes. The arrival window compares the frame's full 32-bit time with the
+  read position, so a frame is written only if all of its stamps lie within
+  one lap ahead of the read. The far end's timing can wander by any amount
+  without a sample landing in the wrong lap. A frame outside the window is
+  dropped and counted as late or early, whether it is off by part of a lap or
+  by a whole number of tag periods. Only a time off by a multiple of 2^32
+  stamps (279.6 s) passes the window, and no tag can catch that, because the
+  time field itself wraps there.
+* Reads. While the read side runs, it reads and clears every word once per
+  lap, and the clear leaves the tag of the stamp just read. A word therefore
+  never holds a tag more than one lap old, and one tag bit tells it from the
+  current lap.
+* Read side in reset. Nothing is read or cleared, and eth_rx writes frames
+  without the window check, because the read position it sees is not valid
+  then. The flush lap after the release clears every word before any word
+  plays, at any tag width.
+
+One tag bit is therefore enough for these rules, and the top-level test
+``jitter_buffer_tag_wrap`` checks them in a build with ``BUFFER_TAG_W`` set
+to 1, where the tag wraps every 2^14 stamps (1.07 ms). The production width
+of 12 bits costs nothing, because the 36-bit word has 12 bits to spare beside
+I and Q. It means that a word left uncleared by a fault would match again only
+after 2.18 s instead of after two laps.
 
 Registers
 ---------
