@@ -63,6 +63,7 @@ CI runs `.ci/run`, which installs the Debian packages, picks a python3 that has 
 | `make pnr-diag` | As `make pnr` with `--timing-allow-fail`, for figures from a design that misses timing |
 | `make ooc UNIT=<module> [FREQ=163.84] [CLOCKS="port[=MHz] ..."]` | One unit timed alone, out of context |
 | `make crossings REPORT=<report.json> [GRADE=8]` | Checks a routed design's clock crossings against the specification's table (scripts/check_crossings.py); every full run's record includes it |
+| `make resources` | Synthesizes the image at fold 4 and fold 3 and prints LUT4, FF, EBR and multipliers per unit (scripts/synth_units.py) |
 | `make results` | Rebuilds every recorded result from committed files |
 | `make model` | Protocol model checks with rumur |
 | `make coverage` | Builds and runs every testbench with Verilator line coverage, merges the results and writes a record to runs/&lt;date&gt;-coverage/ (scripts/coverage.py), outside CI |
@@ -82,7 +83,7 @@ Every product goes under build/. When build/ is missing, the Makefile creates it
 
 `make pnr` synthesizes once and then places and routes the image on the committed seed and three others side by side, one nextpnr process each, with `--placer static`. Neither `--timing-allow-fail` nor `--lpf-allow-unconstrained` is used. Every seed that meets timing is passed through ecppack to check that a bitstream is produced. The target succeeds when the committed seed and at least one other close and each of them gives a bitstream.
 
-Each run writes a record to runs/&lt;date&gt;-&lt;name&gt;/ (set `NAME=`), with a README (commit, results per seed, fmax of every clock, utilisation, multipliers per half of the device, global clock assignment, worst paths, bitstreams), short log excerpts and a placement picture. Nothing else from build/ is committed, and bitstreams never are.
+Each run writes a record to runs/&lt;date&gt;-&lt;name&gt;/ (set `NAME=`), with a README (commit, results per seed, fmax of every clock, utilisation, multipliers per half of the device, global clock assignment, worst paths, hold per seed, the routed crossing check, bitstreams), short log excerpts and a placement picture. Nothing else from build/ is committed, and bitstreams never are. The target also fails when a closed seed fails the hold check or the committed seed fails the crossing check.
 
 `make ooc UNIT=<module>` synthesizes one unit alone and runs nextpnr out of context with its clock ports constrained at `FREQ` MHz. A dsp unit is timed at 163.84 MHz, a third above its 122.88 MHz clock. The clock ports are found by name (`clk`, `*_clk`), or you can list them with `CLOCKS`. The figures go to runs/ooc/&lt;unit&gt;.md. Note that nextpnr does not honour false paths, so paths between the clocks of a unit are timed too.
 
@@ -98,51 +99,57 @@ To add rows, draw them with a new seed:
 python3 scripts/faults.py draw --kind rtl --count 1 --seed 7
 ```
 
+Row F013 is the one row placed by hand: it shortens tRP in the SDRAM controller by one cycle, to show that the SDRAM model of tb/snapshot catches a controller timing fault.
+
 The kinds are `lpf`, `flow`, `model` and `rtl`, and `--operator` limits the draw to lines that take one operator. Model rows are drawn only from lines that the model tests execute, and RTL rows only from files that a unit testbench lists. Rows are only ever added. A row leaves the table only when its fault no longer builds or its logic has been deleted. A fault shown to be equivalent keeps its row with the status `equivalent: <reason>`, and another is drawn.
 
 ## Status
 
-The full-size figures below come from commit 936b4eb (runs/2026-12-21-grade8-anchored, without --timing-allow-fail) and from the diagnostic runs of commits 8bb5186 and 0d1ea06 (runs/2026-12-21-grade8-diag-decode and runs/2026-12-21-grade8-diag-match, with it), and the other figures from the commits named in each record under runs/. The test results are from the tree this README was committed with, as run by `make test`.
+Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it up to the one this README was committed with change only documents and run records. The full-size figures below come from runs/2026-12-22-grade8-release, made from a clean checkout of 270d1f3 with `make pnr`, and from the diagnostic runs named with them. The rate run, the line coverage, the resource counts and the four-state and netlist runs were made on the same commit. The test results are from the tree this README was committed with, as run by `make test`.
 
 ### Met
 
+- Every testbench passes in CI with no listed miss: the unit testbenches, among them tb/snapshot against the SDRAM model and the reduced-tag and short-second builds of the top bench (tb/top_tag, tb/top_time), and all 36 tests of the top bench (tests/known_misses.tsv lists nothing).
+- The top-level test `stream_all_channels` passes: all four channels in both directions, every uplink byte and every transmit pin sample bit for bit against the model, with stamp-to-pin latency measured by the testbench. Every domain reset alone passes in mid-traffic with a transfer in the first cycle after the release, as do the clock stops, the slot and slip tests, the control replay and bridge tests, the serial masters and MDIO against device models at the pins, the time base's lock, holdover and re-acquisition, and the snapshot tests.
+- The snapshot engine captures all four channels while streaming and reads them out over port 0 bit for bit against the model (`snapshot_stream`), keeps its period timing across a DATA_CLK stop (`snapshot_clock_stop`) and recovers from an sdram reset in a capture and in a read-out (`snapshot_sdram_reset`). The SDRAM model checks every command and timing figure and catches the planted tRP fault F013. The controller keeps 87.4 % of cycles as data cycles with capture and read-out saturating in tb/snapshot, and 92.7 to 98.6 % in the controller bench of the specification, against 70 %.
+- Full-length rates (runs/2026-12-21-rates, 270d1f3, 21.6 ms simulated): 1.47456 Gb/s of I/Q each way across the two ports, 769.026 Mb/s per port with headers, 46.08 M SDRAM writes per second and 196.6 Mb/s of read-out, 36 of 36 figures within their tolerances.
 - The bit-exact model meets the signal-quality targets at the CFR output: 7.25 dB PAPR at 0.01 % CCDF, 2.89 % EVM and 78.1 dBc ACLR, against 8.0 dB, 4.0 % and 45 dBc (runs/2026-12-21-model-figures).
-- The control channel's replay rule and the register bridge's time-out rule are model-checked with rumur (`make model`): both models fail on the plain rules and pass on the fixed ones (doc/parts/control.rst, Model check).
-- The CFR, the receive chain and the transmit chain match the model bit for bit at fold 4 and fold 3 in their unit testbenches.
-- The top-level test `stream_all_channels` passes: all four channels in both directions, every uplink byte and every transmit pin sample bit for bit against the model, with stamp-to-pin latency measured by the testbench. 23 of the 29 top-level tests pass, among them every domain reset alone except sdram and eth_rx0 (each in mid-traffic, with a transfer in the first cycle after the release), `latency_after_resets`, the 1 ms and 150 ns clock stops, `slot_phases`, `slip_offset`, `slip_opposite_sides`, `slot_reset_step_edge`, `agc_across_loss`, `rxc_fallback`, `settings_while_streaming`, the control replay tests and the bridge time-out tests.
-- Out of context, a third above their clocks (runs/ooc/): receive chain 195.6 MHz, CFR 175.4 MHz, transmit chain 180.8 MHz, sample port 206.3 MHz (dsp) and 103.0 MHz (trx), time base 206.2 MHz (dsp) and 86.7 MHz (ctl), control unit 154.6 MHz, fronthaul port 193.7 MHz (dsp), 206.7 MHz (eth_tx), 199.7 MHz (eth_rx) and 117.6 MHz (ctl).
-- Every clock has a routed global line: the image uses exactly the eight globals that nextpnr-ecp5 routes, TXC and the SDRAM clock are made in their output cells, and `make pack` fails if more than eight clocks are promoted (specification, Global clocks). In the full-size run the ctl, sdram and eth_rx0 clocks meet their constraints on both routed seeds, and eth_tx on seed 1 (126.8 MHz).
-- A bitstream packs: `make pnr-diag` packed both seeds of 8bb5186 and seed 2 of 0d1ea06 (2,131,709 bytes each), and ecppack packed seed 1 of 936b4eb by hand. None of them meets timing.
+- The control channel's replay rule and the register bridge's time-out rule are model-checked with rumur (`make model`).
+- Line coverage of the RTL by the testbenches: 93.0 % of the lines under rtl/ (4,429 of 4,760) against 90 %, with every uncovered line listed by reason (runs/2026-12-22-coverage, `make coverage` on 270d1f3).
+- The four-state Icarus run of the whole image shows no unknown value on any control output after reset: `make icarus` on 270d1f3, 91 checks passed, from power-up through the release of every domain at 666 µs, every pin holding its reset value while its domain is in reset.
+- The netlist smoke test: `make netlist-smoke` runs `stream_all_channels` on the synthesized netlist of 270d1f3 with the installed Yosys' ECP5 cell models and passes.
+- Every clock has a routed global line: the image uses exactly the eight globals that nextpnr-ecp5 routes, and `make pack` fails if more than eight clocks are promoted.
+- In the release run (runs/2026-12-22-grade8-release, 270d1f3, `make pnr`), the one seed that routed meets trx_a (84.3 MHz), trx_b (79.4), sdram (120.2), eth_rx0 (140.3), eth_rx1 (137.3) and ctl (64.4), passes the hold check from its log and SDF (worst SDF slack 0.359 ns) and every routed clock crossing, including the two power-on reset handshakes that failed before, and packs a bitstream. Out of context, a third above their clocks (runs/ooc/, 270d1f3): receive chain 190.6 MHz, CFR 171.9, transmit chain 183.2, sample port 200.5 (dsp) and 104.0 (trx), time base 195.3 (dsp) and 87.4 (ctl), control unit 143.8, fronthaul port 207.3 (dsp), 198.9 (eth_tx), 205.9 (eth_rx) and 121.5 (ctl), snapshot engine 191.3 (dsp), 184.9 (sdram) and 214.1 (eth_tx).
 - The LPF and the nextpnr command lines agree with the specification's port, bank, clock and place-and-route tables, and every planted fault is caught.
 
 ### Open
 
-- Timing of the full image. The best dsp figure is 89.3 MHz against 122.88 MHz (seed 1 of 8bb5186, diagnostic), and seed 2 of 0d1ea06 reaches 86.8 MHz. In runs/2026-12-21-grade8-anchored (commit 936b4eb) seeds 1 and 2 routed: dsp reaches 78.5 and 64.8 MHz, eth_rx1 124.9 and 117.1 MHz against 125 MHz, trx_a 56.6 and 65.3 MHz and trx_b 73.6 and 53.7 MHz against 61.44 MHz, and eth_tx 118.6 MHz on seed 2. router2 did not converge on seeds 3 and 4. The routed crossing check fails on two reset handshakes from the power-on register (8.50 and 10.03 ns against 8.00 ns). See the known issues for the causes.
-- The SDRAM controller and snapshot engine, which hold their outputs idle.
-- The grade 7 image and the transmit fractional-delay trim.
-- The 90 % line-coverage figure, the netlist smoke test and the four-state Icarus run of the release checklist have not been run. Hold is not checked, because nextpnr-ecp5 0.11.1 reports no hold figures.
+- Timing closure of the full image, and with it the release condition of every clock met, hold included, on the committed seed and one other. In the release run router2 routed only seed 2 of the four, where dsp reaches 85.0 MHz against 122.88 MHz and eth_tx 122.0 MHz against 125 MHz. The best dsp figure of any run is 89.3 MHz (runs/2026-12-21-grade8-diag-decode, diagnostic). See the known issues for the causes.
+- The grade 7 image and the transmit fractional-delay trim. The fold 3 build synthesizes to 65,893 LUT4 and 116 multipliers (`make resources`, specification section "Resources"), and has not been placed.
 
 ### Known issues
 
-- Listed testbench misses, run in every CI and kept in tests/known_misses.tsv:
-  - `fh_port`, 9 checks: a register access held through a dsp or eth_rx reset completes 20 or 29 cycles after the release, because a counter read waits one full visit of the counter bank. The bench allows 6 cycles, a figure the documents do not give.
-  - `sample_port`, 2 checks: a transmit sample already in the output registers when DATA_CLK stops leaves late by the stop length, because the trx side learns of the stop two edges later. Dropping it would need dsp timing, which the loss rule forbids.
-  - `top`, 6 of 29 tests: `bridge_in_reset`, `bridge_first_cycle`, `reset_sdram_alone` and `gap_frame_max` fail on the SDRAM controller and snapshot engine, an idle stub whose register slaves never answer, so every sdram access out of reset times out with status 2 and the snapshot read-out sends no frames. `reset_eth_rx0_alone` sends its release in a second request while eth_rx0 is held, which can never arrive (see below); the generated scenario needs to hold and release in one request. `jitter_buffer_tag_wrap` passes only in a build with `BUFFER_TAG_W` 1, and CI builds the bench once at the production width.
-- The top-level testbench runs at fold 4 only. It reads reset nets by name inside rrh_top, leaves bands of 8 to 24 slots around resets and 200 slots around dropped downlink frames unchecked, checks only uplink headers after a dsp reset and only headers, leads and slip counts in `slip_opposite_sides`, and uses limits of its own where the documents give none (1 µs per entry for an answer "at once", the first status-0 access within 4 entries of a release, 16 byte times of uplink cadence, 300 slots for a timed load). `model/gen_top.py` still writes checks for the reset tests that the bench drops by their text.
-- The documents disagree on which uplink frames are marked lost across a clock loss: the datapath section marks samples by their newest inputs, while the model and the RTL follow the centre tap, so the frame before the loss keeps its valid flags and carries the filter transient. Two behaviours that the bench accepts are not documented: after an eth_tx reset, uplink sequence numbers skip the frames dropped during it, and after a dsp reset about 9 transmit samples already in the FIFO still leave.
-- The dsp clock misses 122.88 MHz by far, after three different attempts: 63 to 71 MHz with combinational register responses and no floorplan (runs/2026-12-21-grade8-router2, f164ab1, where dsp_clk had no route at all), a floorplan of every cell that the static placer could not legalise (runs/2026-12-21-grade8-floorplan-stopped, 48be7e6), and 64.8 to 78.5 MHz with register slices, eight routed globals, per-channel grid copies and multipliers and block RAM anchored per channel (runs/2026-12-21-grade8-anchored, 936b4eb). Two further diagnostic runs registered the register decode's request and match (8bb5186, 0d1ea06) and reached 89.3 and 86.8 MHz; the worst path is now the dsp bridge's request flag into the decode across the die. The best figure is 89.3 MHz on seed 1 of 8bb5186. What limits the rest is routing: the worst paths have 1 to 2.4 ns of logic and 10 to 14 ns of routing, with nets of 15 columns taking 7.7 ns, at 81 % LUT fill, and router2 did not converge on two of four seeds. The next step is area: the CFR stages hold about 2,100 flip-flops each and the receive halfband 1,400, mostly delay lines, while 120 block RAMs are free.
-- nextpnr's static placer ignores region constraints until it legalises, so the floorplan constrains only multipliers and block RAM (constraints/floorplan.py), and the sample ports, time base and control unit have no region. The trx_a miss on seed 1 comes from the sample port's logic placed away from its pins.
+- Timing: dsp misses 122.88 MHz by far, and eth_tx misses 125 MHz by 3 MHz. In the release run the worst dsp path is one net of 11.20 ns from fronthaul port 0's jitter buffer read stamp to a block RAM address of port 1, because synthesis merged the two ports' identical read-stamp registers (a kept copy per port, as for the grid, is the next fix), and the worst eth_tx path is a combinational ready from the MAC through the snapshot buffer into the snapshot engine's read-out FIFO (a registered ready is the next fix). Behind those, the dsp paths in every record carry 1 to 2 ns of logic and 8 to 11 ns of routing: channel logic spread over the full height of its strip, the time base grid reaching every channel, and congestion at 79 to 82 % LUT fill, at which router2 converged on 4 of the last 12 seeds. The best dsp figure is 89.3 MHz (runs/2026-12-21-grade8-diag-decode, seed 1 of 8bb5186).
+- The attempts at dsp closure, each made for a cause found in a run record: combinational register responses and no floorplan, 63 to 71 MHz (runs/2026-12-21-grade8-router2, f164ab1); a floorplan of every cell, which the static placer could not legalise (runs/2026-12-21-grade8-floorplan-stopped); register slices, eight routed globals and anchored multipliers and RAM, 64.8 to 78.5 MHz (runs/2026-12-21-grade8-anchored); registered decode request and match, 89.3 MHz at best (runs/2026-12-21-grade8-diag-decode, -diag-match); a pipelined register bus and per-channel resets, which did not route at 81 % fill (runs/2026-12-21-grade8-diag-tree); delay lines in RAM, 87.5 MHz at 78.9 % fill with every seed routed (runs/2026-12-21-grade8-diag-area); and channel bands around one multiplier row, which did not route (runs/2026-12-21-grade8-diag-bands).
+- Hold is checked per seed from nextpnr's log and from its SDF file with every clock path traced through the fabric (scripts/check_hold.py). nextpnr-ecp5 0.11.1 prints a hold violation only when there is one and counts no routing delay on a global clock, and neither it nor its SDF gives the skew of the global network itself, so the SDF slack has to cover that skew. The SDF check does not remove common clock-path pessimism, does not check crossings or half-cycle paths, and leaves registers on register-made clocks unchecked. nextpnr does not time the pins, so the sample port, RGMII and SDRAM interfaces close by the calculation in the specification. The routed crossing check leaves out clock insertion delay, skew and jitter, and nextpnr times no path through a dual-clock RAM's memory.
+- nextpnr's static placer ignores region constraints until it legalises, so the floorplan constrains only multipliers, block RAM and the trx flip-flops (constraints/floorplan.py), and the channel logic spreads over the full height of its strip. Bands that keep each channel near one multiplier row did not route.
 - nextpnr-ecp5 0.11.1 routes only globals 0 to 7, skips a clock with RAM, multiplier or PLL loads without an error when none is left, and times a multiplier on CLK0 after its packer moved it to CLK1. The image works round all three (eight clocks, no multiplier on ctl), and a new clock domain cannot have a global.
-- Resources run over the customer's estimates, which are estimates and are neither padded nor cut to. Synthesis of commit 936b4eb maps to 61,624 LUT4 and 56,659 FF, 73.7 % and 67.7 % of the device, against 46,100 LUTs estimated. Out of context (runs/ooc/, place-and-route counts with carry and LUT RAM) the receive chain uses 5,236 LUT4, the transmit chain 3,164, the CFR 4,037, one sample port 1,442, one fronthaul port 3,645 with 34 EBR, the time base 2,462 and the control unit 1,941. Both fronthaul ports together need 71 EBR against 68 estimated.
-- The RGMII receive budget closes by 5 ps at grade 8 and misses by 0.12 ns at grade 7 (specification, I/O timing budgets). The RGMII transmit budget closes by 0.08 ns each side on assumed I/O skew figures and a board match within one inch. The DELAYF step spacing of 16 eth_tx cycles is a chosen figure, because no MOVE spacing was found in the ECP5 documents, and an eth_tx reset returns the delay to 24 steps at once rather than a step at a time. The sample-bus inputs take the budget's 38 DELAYG steps from the top-level parameter INPUT_DELAY. The simulation models leave every delay cell out.
-- Hold is not checked: the nextpnr-ecp5 used here (0.11.1) reports no hold figures. nextpnr does not time the pins, so the sample port, RGMII and SDRAM interfaces close by the calculation in the specification. The routed crossing check (scripts/check_crossings.py) leaves out clock insertion delay, skew and jitter, which nextpnr does not report, and nextpnr times no path through a dual-clock RAM's memory.
-- Synthesis maps LUTs without ABC's &mfs, because &mfs aborts on an assertion for some netlists of this design and Yosys then carries on with that partition unmapped. The synthesis step fails if any ABC run aborts.
-- The transmit side of both sample ports takes slips and restarts one frame after the receive side, so for that frame the two sides differ by one sample (specification, Slips).
+- Resources run over the requirements' estimates, which are estimates and are neither padded nor cut to: 62,169 LUT4 and 51,850 FF at fold 4 against 46,100 LUTs estimated, 108 EBR against 110 and 88 multipliers against 102 (specification, section "Resources", from synthesis of 270d1f3).
+- The RGMII receive budget closes by 5 ps at grade 8 and misses by 0.12 ns at grade 7. It rests on the assumed spread of the primary clock's insertion delay (A1, 1.0 ns at grade 8), and keeps 0.1 ns per side only if the real spread is at most 0.80 ns; the fix is the data sheet's figure, or a per-board centring of the DELAYF step from the receive FCS error counter (specification, I/O timing budgets). The RGMII transmit budget closes by 0.08 ns each side on assumed I/O skew figures and a board match within one inch. The DELAYF step spacing of 16 eth_tx cycles is a chosen figure. The simulation models leave every delay cell out.
+- The lost-frame rule of the specification follows the model and the RTL: a frame is flagged invalid when a port slot of its own span was lost, so the last valid frame before a loss and the first after a restart can each carry up to 28 transient samples (about 1.8 µs) of the channel filter while flagged valid. Marking every sample whose filter taps reach a lost slot would flag one more frame on each side and needs the model, the vectors and the framer changed together.
+- The Icarus run shows the transmit data pins going unknown from 84.5 µs, from the CFR generator state fed by a threshold read from block RAM that nothing has written. The device clears block RAM at configuration, so this shows only in simulation, but the CFR's first peaks depend on the RAM's contents at start.
+- Snapshot: a few zero samples that the receive chain still marks valid around a port loss are stored as samples and not counted as gaps; a time step during a capture would break the SNAP_FIRST_TIME + k rule (steps are refused only while streaming); READ_STATUS.aborted can read either way when an sdram reset falls in the cycle a read-out starts or ends; a capture ended by a datapath reset can stop inside a period (documented at CAPTURE_WORDS); the documents give the stamp of a receive period but not of a transmit period, and the top bench accepts the buffer read at the period's strobe or the one before. The whole-part capture runs in tb/snapshot only with `+full`, outside CI (6 min 51 s).
+- The top-level testbench runs at fold 4 only. It reads reset nets by name inside rrh_top, leaves bands of 8 to 24 slots around resets and 200 slots around dropped downlink frames unchecked, checks only uplink headers after a dsp reset, allows ±3 periods at each edge of a capture gap, and uses limits of its own where the documents give none (1 µs per entry for an answer "at once", 16 byte times of uplink cadence, 300 slots for a timed load). Its SPI, DAC and MDIO models use limits of their own for chip-select spacing, MISO valid time (20 ns) and the PHY's read turnaround (300 ns), and two-state simulation shows MDIO contention only where drivers disagree. The time base tests scale the master second to 5,000 ctl cycles and start the pull-in only 20 cycles out.
+- The rate run (tb/rates) checks sample contents against the model only in its first millisecond, and its transmit pin rate follows the bench's own DATA_CLK. Short runs made with RATES_ARGS have tolerances too wide to catch a one-word-per-frame error.
+- Line coverage counts no `?:` arms and no toggles, and Verilator 5.046 never counts a function branch that ends in `return` (181 lines, all of rtl/gen among them). The coverage record lists every uncovered line by reason.
+- The netlist smoke test and the Icarus run take about 50 and 25 minutes and run outside CI. The netlist models of DP16KD, MULT18X18D, the DDR cells and the PLL follow the RTL's own simulation models, so a mistake that both share is not caught, and the PLL model honours an enabled RST only as a loss of lock. The Icarus run uses the wrappers' simulation branches and the behavioural PLL model.
+- The transmit side of both sample ports takes slips and restarts one frame after the receive side, so for that frame the two sides differ by one sample (specification, Slips). When DATA_CLK returns after a stop, the words of the first two clock cycles were set before the stop and leave late by the length of the stop.
 - Two skew cases remain in the slot rule: transceivers at different rates can reach 1.12 samples of skew when the skew walks back against the last single-port slip, and a fresh slot choice can force one counted slip on the other port (doc/parts/time.rst).
-- The control response carries the time of the request's execution. A response that falls while eth_tx is in reset is not sent, and the repeat gets the stored copy (Interface, Control response). A hold of eth_rx0 written through the fronthaul (RESET_CTRL bit 5) cannot be released, because every control request arrives through eth_rx0, and lasts until power-up. A hold of eth_tx has the same trap for a baseband unit that keeps one request outstanding and retries until answered, because the hold's response cannot be sent. The MDIO read margin is 50 ns either side at 2.5 MHz, below the specification's figure, and an MDC divider below 7 is not clamped.
+- The control response carries the time of the request's execution. A response that falls while eth_tx is in reset is not sent, and the repeat gets the stored copy (Interface, Control response), which is also what a request that writes RESET_CTRL bit 1 sees. The MDIO read margin is 50 ns either side at 2.5 MHz, below the specification's figure, and an MDC divider below 7 is not clamped. DAC_CTRL.length has no documented range; 25 to 63 send leading zeros and 0 drops chip select for half a period with no clock.
 - The fronthaul port keeps a second receive-clock monitor beside the one in the reset block, and does not filter on destination MAC address.
+- The dsp register bus: a slave can still see and execute a request up to four dsp cycles after the bridge drops it, and a datapath slave can see a request for up to two cycles after the datapath reset rises (doc/parts/control.rst).
 - The behavioural PLL models run 2.56 ppm fast against a 40 MHz TCXO; the top-level testbench measures this and locks its own clocks to them.
-- read_slang cannot take primitive parameters from a black box read with `read_verilog -lib`. Synthesis therefore reads the ECP5 cell library of the installed Yosys as a `-v` file, with the DP16KD declaration cut from its simulation library at build time.
-- Testbench gaps found while changing the RTL: tb_sample_port never reads a late entry, so the late-age rule has no check there; tb_fh_port accepts any cut frame inside its dsp reset window, so it would not catch a regression of the uplink flush; the committed vectors exercise the AGC decision over 8 frames only; the receive chain's extra IQ stages were compared with the previous design on a regular frame grid only. Comparisons of the old and new receive stages and sample port were run outside the repository.
-- The dsp register decode and its slices (tb_reg_slice): when the master drops a request just before the answer, the slave can still execute it up to one dsp cycle after the drop, so a write after a bridge time-out can land about 16 ns after the far end's reset. A master that holds valid one cycle past its ready gets its access executed twice; the bridge drops valid at once. When the datapath reset rises during an access, its slave sees valid for up to 2 cycles while in reset and does nothing with it.
-- RTL faults are drawn from every line of a file that a testbench lists, without coverage, so a drawn fault can sit in logic that no test reaches.
+- Synthesis maps LUTs without ABC's &mfs, because &mfs aborts on an assertion for some netlists of this design. read_slang cannot take primitive parameters from a black box, so synthesis reads the ECP5 cell library of the installed Yosys as a `-v` file, with the DP16KD declaration cut from its simulation library at build time.
+- The run record of `make pnr` checks hold only on seeds that exit with 0, so a seed that routes but misses timing is left unchecked; the release record's seed 2 was checked by hand. `make results` reruns the model figures, the vectors, every out-of-context unit and the full-size run; the rate run, coverage, resources, the Icarus run and the netlist test are targets of their own.
+- CI takes about 12 minutes on an idle machine and up to 28 on a loaded one, above the twenty-minute aim when loaded; the planted fault F013 alone builds the snapshot bench (4 to 8 minutes).
+- Testbench gaps: tb_sample_port never reads a late entry; tb_fh_port accepts any cut frame inside its dsp reset window; the committed vectors exercise the AGC decision over 8 frames only; tb_snapshot checks `readout_last` on neither a stopped nor an aborted read-out. RTL faults are drawn from every line of a file that a testbench lists, without coverage.

@@ -1,0 +1,24 @@
+# Changelog
+
+## 1.0
+
+Release 1.0 is commit 270d1f3. Its full-size figures come from runs/2026-12-22-grade8-release, made from a clean checkout of that commit with `make pnr`, and its other records from runs of the same commit named in the README. Timing of the full image is not closed at this release: the README's Status lists what is met and what is open.
+
+### Added
+
+- SDRAM controller and snapshot engine: power-up sequence, refresh every 1,500 cycles under any load, one open row per stream, capture of the four receive outputs or transmit inputs with three triggers, read-out over port 0 that never passes the capture, overflow and gap status and counts.
+- SDRAM simulation model that checks every command and timing figure of the specification at the pins (tb/common/tb_sdram_model.sv), the snapshot unit testbench (tb/snapshot, the whole part with `+full`) and the Python model of the capture packing and read-out frames.
+- Top-level tests of the snapshot (stream, clock stop, sdram reset), the time base and discipline loop (tb/top_time, with a 5,000-cycle master second), the serial masters and MDIO against device models at the pins, and the reduced-tag build (tb/top_tag) in every CI.
+- Sign-off targets: `make coverage` (line coverage, 93.0 %), `make icarus` (four-state run of the whole image), `make netlist-smoke` (a top-level test on the synthesized netlist), `make rates` (full-length rate run), `make hold` and `make hold-demo`, and `make resources` (per-unit counts at both folds).
+- Hold check of every routed seed from its log and SDF file in the run record.
+
+### Changed
+
+- RESET_CTRL bits 1 and 5 (eth_tx, eth_rx0) are self-releasing pulses of 1,024 ctl cycles, so no control write can cut the control channel.
+- The dsp register bus is a pipelined tree, and each channel takes its datapath reset from a register of its own.
+- CFR and halfband delay lines sit in block RAM and LUT RAM, and datapath registers carry no reset: 59,651 LUT4 and 48,217 FF against 61,625 and 56,763 before.
+- The fronthaul's RAM enables and resets are copied per RAM pair and port. The transmit chain samples the jitter buffer's held valid.
+- The sample port settles each port sample on the rising DATA_CLK edge, and each FIFO's reset handshake takes its own copy of each side's reset.
+- The floorplan keeps each trx domain's flip-flops beside its bank.
+- DAC_CTRL sets the DAC frame format. PLL 2 has its reset input enabled.
+- A capture takes a period at every capture instant and stores a missing channel as zero.
