@@ -75,6 +75,7 @@ module rrh_fh_jitter_buffer
   logic [1:0]  forming;
   logic        next_ready;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       forming    <= '0;
@@ -86,6 +87,11 @@ module rrh_fh_jitter_buffer
     end
   end
 
+  // Keep the read stamp of each port
+  // Both ports form the same stamp from the same grid and delay, and
+  // synthesis merged them into one register that fed both sides of the die
+  // (an 11.2 ns net in the release run). The keep attribute stops that merge.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (grid.strobe && !grid.even) sum_stage <= grid.now[32:1] + 32'd1 + HALF_PIPELINE;
     if (forming[0]) next_stamp <= sum_stage - 32'(present_delay);
@@ -106,6 +112,7 @@ module rrh_fh_jitter_buffer
     else     read_pipe <= {read_pipe[0], read_now};
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     stamp_1 <= next_stamp[STAMP_W-1:0];
     stamp_2 <= stamp_1;
