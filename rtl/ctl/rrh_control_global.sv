@@ -135,9 +135,35 @@ module rrh_control_global
   assign pulse_mask           = {1'b0, armed[1] | pulsing[1], 3'd0, armed[0] | pulsing[0], 1'b0};
   assign domain_reset_request = hold | {1'b0, pulsing[1], 3'd0, pulsing[0], 1'b0};
 
+  // Pulse the port 0 PHY reset
+  // Port 0's PHY carries every request and response as well, so BOARD_OUT
+  // bit 18 arms a reset as long as the power-up hold (2^19 cycles) that
+  // starts once the engine is idle, instead of holding the PHY in reset.
+  logic        phy_write, phy_armed, phy_pulsing;
+  logic [18:0] phy_left;
+
+  assign phy_write = write && offset == 8'h0B && req.wdata[18];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phy_armed   <= 1'b0;
+      phy_pulsing <= 1'b0;
+      phy_left    <= '0;
+    end else if (finished && phy_armed) begin
+      phy_armed   <= 1'b0;
+      phy_pulsing <= 1'b1;
+      phy_left    <= '1;
+    end else begin
+      if (phy_write) phy_armed <= 1'b1;
+      if (phy_left != '0) phy_left    <= phy_left - 1'b1;
+      else                phy_pulsing <= 1'b0;
+    end
+  end
+
   // Decode the block
   logic [31:0] scratch;
-  logic [19:0] board_out;
+  logic [17:0] board_out;
+  logic        phy1_hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -145,7 +171,8 @@ module rrh_control_global
       reset_command        <= 1'b0;
       scratch              <= '0;
       hold                 <= '0;
-      board_out            <= 20'h3_0000;
+      board_out            <= 18'h3_0000;
+      phy1_hold            <= 1'b0;
     end else begin
       rsp.ready     <= 1'b0;
       reset_command <= 1'b0;
@@ -174,8 +201,11 @@ module rrh_control_global
           8'h09: rsp.rdata <= {16'd0, rxc_count[1]};
           8'h0A: rsp.rdata <= {rxc_loss[1], rxc_loss[0]};
           8'h0B: begin
-            rsp.rdata <= {12'd0, board_out};
-            if (write) board_out <= req.wdata[19:0];
+            rsp.rdata <= {12'd0, phy1_hold, phy_armed | phy_pulsing, board_out};
+            if (write) begin
+              board_out <= req.wdata[17:0];
+              phy1_hold <= req.wdata[19];
+            end
           end
           8'h0C: rsp.rdata <= {30'd0, ~interrupt_n};
           8'h0D: ;
@@ -192,7 +222,7 @@ module rrh_control_global
       phy_reset_n <= '0;
     end else begin
       trx_reset_n <= ~board_out[17:16];
-      phy_reset_n <= ~(board_out[19:18] | {2{phy_startup}});
+      phy_reset_n <= ~({phy1_hold, phy_pulsing} | {2{phy_startup}});
     end
   end
 
