@@ -1,5 +1,10 @@
 # Changelog
 
+## Unreleased
+
+- BOARD_OUT bit 18 resets the port 0 PHY for 2^19 ctl cycles once the response has been sent, instead of holding it in reset, so no register write can cut the control channel (commit a514bae).
+- The jitter buffer keeps its read stamp per fronthaul port, because synthesis had merged the two ports' identical read-stamp registers into one that fed both sides of the die (commit 6b21eb7).
+
 ## 1.0
 
 Release 1.0 is commit 270d1f3. Its full-size figures come from runs/2026-12-22-grade8-release, made from a clean checkout of that commit with `make pnr`, and its other records from runs of the same commit named in the README. Timing of the full image is not closed at this release: the README's Status lists what is met and what is open.

@@ -105,7 +105,7 @@ The kinds are `lpf`, `flow`, `model` and `rtl`, and `--operator` limits the draw
 
 ## Status
 
-Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it up to the one this README was committed with change only documents and run records. The full-size figures below come from runs/2026-12-22-grade8-release, made from a clean checkout of 270d1f3 with `make pnr`, and from the diagnostic runs named with them. The rate run, the line coverage, the resource counts and the four-state and netlist runs were made on the same commit. The test results are from the tree this README was committed with, as run by `make test`.
+Release 1.0 is commit 270d1f3 (CHANGELOG.md). After it, commit 6b21eb7 keeps the jitter buffer's read stamp per port and commit a514bae pulses the port 0 PHY reset (CHANGELOG.md, Unreleased), and the other commits up to the one this README was committed with change only documents and run records. The full-size figures below come from runs/2026-12-22-grade8-release, made from a clean checkout of 270d1f3 with `make pnr`, and from the diagnostic runs named with them. The rate run, the line coverage, the resource counts and the four-state and netlist runs were made on the same commit. The test results are from the tree this README was committed with, as run by `make test`.
 
 ### Met
 
@@ -145,8 +145,9 @@ Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it up to the one
 - The netlist smoke test and the Icarus run take about 50 and 25 minutes and run outside CI. The netlist models of DP16KD, MULT18X18D, the DDR cells and the PLL follow the RTL's own simulation models, so a mistake that both share is not caught, and the PLL model honours an enabled RST only as a loss of lock. The Icarus run uses the wrappers' simulation branches and the behavioural PLL model.
 - The transmit side of both sample ports takes slips and restarts one frame after the receive side, so for that frame the two sides differ by one sample (specification, Slips). When DATA_CLK returns after a stop, the words of the first two clock cycles were set before the stop and leave late by the length of the stop.
 - Two skew cases remain in the slot rule: transceivers at different rates can reach 1.12 samples of skew when the skew walks back against the last single-port slip, and a fresh slot choice can force one counted slip on the other port (doc/parts/time.rst).
-- The control response carries the time of the request's execution. A response that falls while eth_tx is in reset is not sent, and the repeat gets the stored copy (Interface, Control response), which is also what a request that writes RESET_CTRL bit 1 sees. The MDIO read margin is 50 ns either side at 2.5 MHz, below the specification's figure, and an MDC divider below 7 is not clamped. DAC_CTRL.length has no documented range; 25 to 63 send leading zeros and 0 drops chip select for half a period with no clock.
+- The control response carries the time of the request's execution. A response that falls while eth_tx is in reset is not sent, and the repeat gets the stored copy (Interface, Control response). A write of RESET_CTRL bit 1 (eth_tx) or bit 5 (eth_rx0) resets that domain for 1,024 ctl cycles once the response has been sent, and BOARD_OUT bit 18 resets the port 0 PHY for 2^19 ctl cycles the same way (commit a514bae, after the release), so no register write holds the control channel down. The PHY pulse is checked only by tb_control's read-back of BOARD_OUT and has no test of its own at the pins. The MDIO read margin is 50 ns either side at 2.5 MHz, below the specification's figure, and an MDC divider below 7 is not clamped. DAC_CTRL.length has no documented range; 25 to 63 send leading zeros and 0 drops chip select for half a period with no clock.
 - The fronthaul port keeps a second receive-clock monitor beside the one in the reset block, and does not filter on destination MAC address.
+- The reset handshake of the control request FIFO (ctl to eth_rx0, rtl/fh/rrh_fh_request_fifo.sv) still starts from the shared reset, not from a local copy as the other FIFOs now do. It met its 8.00 ns bound on the release run's seed 2 and failed it (8.26 and 8.50 ns) in earlier runs. In the trx domains the falling-edge toggle synchronizer's flop-to-flop path into the rising edge is bounded in the specification (section "DATA_CLK edges") but no script checks that bound.
 - The dsp register bus: a slave can still see and execute a request up to four dsp cycles after the bridge drops it, and a datapath slave can see a request for up to two cycles after the datapath reset rises (doc/parts/control.rst).
 - The behavioural PLL models run 2.56 ppm fast against a 40 MHz TCXO; the top-level testbench measures this and locks its own clocks to them.
 - Synthesis maps LUTs without ABC's &mfs, because &mfs aborts on an assertion for some netlists of this design. read_slang cannot take primitive parameters from a black box, so synthesis reads the ECP5 cell library of the installed Yosys as a `-v` file, with the DP16KD declaration cut from its simulation library at build time.
