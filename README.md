@@ -129,8 +129,8 @@ Release 1.0 is commit 270d1f3 (CHANGELOG.md). After it, commit 6b21eb7 keeps the
 
 ### Known issues
 
-- Timing: dsp misses 122.88 MHz by far, and eth_tx misses 125 MHz by 3 MHz. In the release run the worst dsp path is one net of 11.20 ns from fronthaul port 0's jitter buffer read stamp to a block RAM address of port 1, because synthesis merged the two ports' identical read-stamp registers (a kept copy per port, as for the grid, is the next fix), and the worst eth_tx path is a combinational ready from the MAC through the snapshot buffer into the snapshot engine's read-out FIFO (a registered ready is the next fix). Behind those, the dsp paths in every record carry 1 to 2 ns of logic and 8 to 11 ns of routing: channel logic spread over the full height of its strip, the time base grid reaching every channel, and congestion at 79 to 82 % LUT fill, at which router2 converged on 4 of the last 12 seeds. The best dsp figure is 89.3 MHz (runs/2026-12-21-grade8-diag-decode, seed 1 of 8bb5186).
-- The attempts at dsp closure, each made for a cause found in a run record: combinational register responses and no floorplan, 63 to 71 MHz (runs/2026-12-21-grade8-router2, f164ab1); a floorplan of every cell, which the static placer could not legalise (runs/2026-12-21-grade8-floorplan-stopped); register slices, eight routed globals and anchored multipliers and RAM, 64.8 to 78.5 MHz (runs/2026-12-21-grade8-anchored); registered decode request and match, 89.3 MHz at best (runs/2026-12-21-grade8-diag-decode, -diag-match); a pipelined register bus and per-channel resets, which did not route at 81 % fill (runs/2026-12-21-grade8-diag-tree); delay lines in RAM, 87.5 MHz at 78.9 % fill with every seed routed (runs/2026-12-21-grade8-diag-area); and channel bands around one multiplier row, which did not route (runs/2026-12-21-grade8-diag-bands).
+- Timing: dsp misses 122.88 MHz by far, and eth_tx misses 125 MHz by 3 MHz. In the release run the worst dsp path is one net of 11.20 ns from fronthaul port 0's jitter buffer read stamp to a block RAM address of port 1, because synthesis merged the two ports' identical read-stamp registers (commit 6b21eb7 keeps a copy per port; its diagnostic run, runs/2026-12-22-grade8-diag-stamp, raised the placer's dsp estimate to 81.5 to 83.5 MHz but did not route on any of its three seeds), and the worst eth_tx path is a combinational ready from the MAC through the snapshot buffer into the snapshot engine's read-out FIFO (a registered ready is the next fix). Behind those, the dsp paths in every record carry 1 to 2 ns of logic and 8 to 11 ns of routing: channel logic spread over the full height of its strip, the time base grid reaching every channel, and congestion at 79 to 82 % LUT fill, at which router2 converged on 4 of the last 15 seeds. The best dsp figure is 89.3 MHz (runs/2026-12-21-grade8-diag-decode, seed 1 of 8bb5186).
+- The attempts at dsp closure, each made for a cause found in a run record: combinational register responses and no floorplan, 63 to 71 MHz (runs/2026-12-21-grade8-router2, f164ab1); a floorplan of every cell, which the static placer could not legalise (runs/2026-12-21-grade8-floorplan-stopped); register slices, eight routed globals and anchored multipliers and RAM, 64.8 to 78.5 MHz (runs/2026-12-21-grade8-anchored); registered decode request and match, 89.3 MHz at best (runs/2026-12-21-grade8-diag-decode, -diag-match); a pipelined register bus and per-channel resets, which did not route at 81 % fill (runs/2026-12-21-grade8-diag-tree); delay lines in RAM, 87.5 MHz at 78.9 % fill with every seed routed (runs/2026-12-21-grade8-diag-area); channel bands around one multiplier row, which did not route (runs/2026-12-21-grade8-diag-bands); and, after the release, the read stamp kept per fronthaul port, which did not route either (runs/2026-12-22-grade8-diag-stamp).
 - Hold is checked per seed from nextpnr's log and from its SDF file with every clock path traced through the fabric (scripts/check_hold.py). nextpnr-ecp5 0.11.1 prints a hold violation only when there is one and counts no routing delay on a global clock, and neither it nor its SDF gives the skew of the global network itself, so the SDF slack has to cover that skew. The SDF check does not remove common clock-path pessimism, does not check crossings or half-cycle paths, and leaves registers on register-made clocks unchecked. nextpnr does not time the pins, so the sample port, RGMII and SDRAM interfaces close by the calculation in the specification. The routed crossing check leaves out clock insertion delay, skew and jitter, and nextpnr times no path through a dual-clock RAM's memory.
 - nextpnr's static placer ignores region constraints until it legalises, so the floorplan constrains only multipliers, block RAM and the trx flip-flops (constraints/floorplan.py), and the channel logic spreads over the full height of its strip. Bands that keep each channel near one multiplier row did not route.
 - nextpnr-ecp5 0.11.1 routes only globals 0 to 7, skips a clock with RAM, multiplier or PLL loads without an error when none is left, and times a multiplier on CLK0 after its packer moved it to CLK1. The image works round all three (eight clocks, no multiplier on ctl), and a new clock domain cannot have a global.
