@@ -32,6 +32,7 @@ module rrh_fh_framer
   output logic            payload_valid,
   output payload_word_t   payload_word,
   input  logic            payload_ready,
+  input  logic [10:0]     payload_level,
   output logic            header_valid,
   output uplink_header_t  header,
   input  logic            header_ready
@@ -51,6 +52,9 @@ module rrh_fh_framer
   logic [3:0]  start_high;
   logic [7:0]  start_index;
 
+  // R of each stage, so that a boundary takes its stamp with the R that placed it
+  logic [2:0][15:0] offset_line;
+
   assign folded     = 5'(nibble_sum[3:0]) + 5'(nibble_sum[5:4]);
   assign start_high = folded >= 5'd15 ? 4'(folded - 5'd15) : folded[3:0];
 
@@ -60,11 +64,13 @@ module rrh_fh_framer
       nibble_sum  <= '0;
       offset_low  <= '0;
       start_index <= '0;
+      offset_line <= '0;
     end else begin
       offset      <= HALF_PIPELINE + 17'(time_offset);
       nibble_sum  <= 6'(offset[7:4]) + 6'(offset[11:8]) + 6'(offset[15:12]) + 6'(offset[16]);
       offset_low  <= offset[3:0];
       start_index <= {start_high, offset_low};
+      offset_line <= {offset_line[1:0], time_offset};
     end
   end
 
@@ -79,13 +85,14 @@ module rrh_fh_framer
   logic [15:0] slip_count_in;
 
   // The next index and its match are formed whenever the index changes
-  logic [7:0] index_plus;
-  logic       match_plus, match_zero;
+  logic [7:0]  index_plus;
+  logic        match_plus, match_zero;
+  logic [15:0] match_offset, boundary_offset;
 
   // Wait for a grid frame before the first boundary
   // Until then the index counts from the release of the reset, and a boundary
-  // taken from it would open a short frame whose words stay in the FIFO ahead
-  // of the next one. The start index settles four cycles after the reset.
+  // taken from it would open a short frame and count it as dropped. The start
+  // index settles four cycles after the reset.
   logic [3:0] settle_line;
   logic       aligned;
 
@@ -105,13 +112,17 @@ module rrh_fh_framer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      index_plus <= 8'd1;
-      match_plus <= 1'b0;
-      match_zero <= 1'b0;
+      index_plus      <= 8'd1;
+      match_plus      <= 1'b0;
+      match_zero      <= 1'b0;
+      match_offset    <= '0;
+      boundary_offset <= '0;
     end else begin
-      index_plus <= index == 8'd239 ? 8'd0 : index + 1'b1;
-      match_plus <= index_plus == start_index;
-      match_zero <= start_index == 8'd0;
+      index_plus   <= index == 8'd239 ? 8'd0 : index + 1'b1;
+      match_plus   <= index_plus == start_index;
+      match_zero   <= start_index == 8'd0;
+      match_offset <= offset_line[2];
+      if (boundary_now) boundary_offset <= match_offset;
     end
   end
 
@@ -161,7 +172,7 @@ module rrh_fh_framer
     slip_count_in <= uplink_slip_count;
   end
 
-  // Stamp of each even sample, two steps after its strobe
+  // Stamp of the boundary sample, two steps after its strobe
   logic [31:0] stamp_step, stamp;
   logic [1:0]  boundary_late;
 
@@ -172,7 +183,7 @@ module rrh_fh_framer
 
   always_ff @(posedge clk) begin
     stamp_step <= grid.now[32:1] - 32'(HALF_PIPELINE);
-    stamp      <= stamp_step - 32'(time_offset);
+    stamp      <= stamp_step - 32'(boundary_offset);
   end
 
   // Build frames
@@ -246,6 +257,7 @@ module rrh_fh_framer
   always_ff @(posedge clk) begin
     if (boundary && enable_in)
       frame <= '{send:       1'b0,
+                 discard:    1'b0,
                  flags:      {2'b00, holdover_in, locked_in,
                               slip_in ? slip_repeat_in : slip_pending && slip_pending_repeat,
                               slip_pending || slip_in, 2'b11},
@@ -269,11 +281,30 @@ module rrh_fh_framer
     end
   end
 
+  // Note a frame whose first word is in the payload FIFO
+  // A frame closed without being sent, short or cut by a full FIFO, leaves
+  // its words ahead of the next frame, and its header tells the MAC to drop
+  // them. A FIFO reset clears them, which shows as not ready at level 0
+  // (a full FIFO holds 1,023 or more words).
+  logic words_kept, fifo_cleared;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      words_kept   <= 1'b0;
+      fifo_cleared <= 1'b0;
+    end else begin
+      fifo_cleared <= !payload_ready && payload_level == 11'd0;
+      if (boundary || fifo_cleared)                                 words_kept <= 1'b0;
+      else if (payload_valid && payload_ready && payload_word.first) words_kept <= 1'b1;
+    end
+  end
+
   // Send the header of the closing frame, or a bare mark, at each boundary
   always_comb begin
-    header_valid = boundary;
-    header       = frame;
-    header.send  = building && frame_ok && payload_ready && samples == 8'd240;
+    header_valid   = boundary;
+    header         = frame;
+    header.send    = building && frame_ok && payload_ready && samples == 8'd240;
+    header.discard = building && words_kept && !header.send;
   end
 
   // Write three words per sample pair

@@ -180,12 +180,13 @@ module rrh_fh_mac_tx
   // Check the uplink word at the head one cycle ahead. The FIFO keeps four
   // words ready and the MAC takes one every other cycle, so the next word is
   // at the head in the cycle before it is needed.
-  logic word_good;
+  logic       word_good;
+  logic [2:0] discards;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) word_good <= 1'b0;
     else     word_good <= payload_valid && payload_word.first == first_word && payload_word.last == last_word
-                          && !payload_take;
+                          && !(payload_word.first && discards != 0) && !payload_pop;
   end
 
   assign uplink_fault  = !word_good;
@@ -197,15 +198,34 @@ module rrh_fh_mac_tx
                        :                    !response_valid;
   assign final_byte    = kind == RESPONSE ? response_byte.last : remaining == 11'd1;
 
-  // Drop words left from a cut frame while idle, one every other cycle
-  logic stale_word;
+  // Drop words of frames that are not sent, one every other cycle
+  // Continuation words at the head are always stale. A first word is stale
+  // while discards counts frames whose words were left: a header with
+  // discard set, or an uplink frame cut before its first word. Headers come
+  // in FIFO order, so the first word at the head is the oldest of them.
+  // Words are dropped in every state but an uplink payload.
+  logic stale_word, stale_first, dropping, drop_first, cut_first;
+
+  assign dropping   = !(state == PAYLOAD && kind == UPLINK);
+  assign drop_first = dropping && stale_first;
+  assign cut_first  = state == PAYLOAD && kind == UPLINK && missing && first_word;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) stale_word <= 1'b0;
-    else     stale_word <= payload_valid && !payload_word.first && !payload_pop;
+    if (rst) begin
+      stale_word  <= 1'b0;
+      stale_first <= 1'b0;
+      discards    <= '0;
+    end else begin
+      stale_word  <= payload_valid && !payload_word.first && !payload_pop;
+      stale_first <= payload_valid && payload_word.first && discards != 0 && !payload_pop;
+      if (uplink_flush)
+        discards <= '0;
+      else
+        discards <= discards + 3'(header_pop && header.discard) + 3'(cut_first) - 3'(drop_first);
+    end
   end
 
-  assign payload_pop  = payload_take || (state == IDLE && stale_word);
+  assign payload_pop  = payload_take || (dropping && (stale_word || stale_first));
   assign half_pop     = half_take;
   assign response_pop = response_take || (state == IDLE && drain && response_valid) || go_discard;
 

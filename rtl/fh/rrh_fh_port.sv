@@ -122,6 +122,7 @@ module rrh_fh_port
 
   // Uplink framer
   logic           payload_write_valid, payload_write_ready, header_write_valid, header_write_ready;
+  logic [10:0]    payload_write_level;
   payload_word_t  payload_write;
   uplink_header_t header_write;
 
@@ -146,6 +147,7 @@ module rrh_fh_port
     .payload_valid      (payload_write_valid),
     .payload_word       (payload_write),
     .payload_ready      (payload_write_ready),
+    .payload_level      (payload_write_level),
     .header_valid       (header_write_valid),
     .header             (header_write),
     .header_ready       (header_write_ready)
@@ -191,7 +193,7 @@ module rrh_fh_port
   logic           payload_valid, payload_pop, header_valid, header_pop;
   payload_word_t  payload_word;
   uplink_header_t header;
-  logic [10:0]    unused_payload_levels [2];
+  logic [10:0]    unused_payload_level;
   logic [2:0]     unused_header_levels [2];
 
   rrh_async_fifo #(.WIDTH($bits(payload_word_t)), .DEPTH(1024), .BLOCK_RAM(1'b1)) u_payload_fifo (
@@ -200,13 +202,13 @@ module rrh_fh_port
     .write_valid (payload_write_valid),
     .write_data  (payload_write),
     .write_ready (payload_write_ready),
-    .write_level (unused_payload_levels[0]),
+    .write_level (payload_write_level),
     .read_clk    (eth_tx_clk),
     .read_rst    (tx_rst),
     .read_valid  (payload_valid),
     .read_data   (payload_word),
     .read_ready  (payload_pop),
-    .read_level  (unused_payload_levels[1])
+    .read_level  (unused_payload_level)
   );
 
   rrh_async_fifo #(.WIDTH($bits(uplink_header_t)), .DEPTH(4)) u_header_fifo (
@@ -497,7 +499,7 @@ module rrh_fh_port
   );
 
   logic unused;
-  assign unused = ^{unused_payload_levels[0], unused_payload_levels[1],
+  assign unused = ^{unused_payload_level,
                     unused_header_levels[0], unused_header_levels[1]};
 
 endmodule
