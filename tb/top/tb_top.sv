@@ -257,6 +257,8 @@ module tb_top
     names.push_back("reset_eth_tx_response");
     names.push_back("reset_eth_rx0_response");
     names.push_back("phy_reset_after_response");
+    names.push_back("rx_delay_load_streaming");
+    names.push_back("rx_delay_load_timed");
   endfunction
 
   function automatic bit bench_made(string name);
@@ -1035,6 +1037,7 @@ module tb_top
         for (int p = 0; p < 2; p++) uplink_last[p] = 0;
         uplink_headers = 1'b1;
       end
+      "rx_delay_load_streaming", "rx_delay_load_timed": setup_delay_loads();
       default: ;
     endcase
   endfunction
@@ -1079,6 +1082,8 @@ module tb_top
       "reset_eth_tx_response":    test_reset_response(D_ETH_TX);
       "reset_eth_rx0_response":   test_reset_response(D_ETH_RX0);
       "phy_reset_after_response": test_phy_reset_after_response();
+      "rx_delay_load_streaming":  test_delay_loads(1'b0);
+      "rx_delay_load_timed":      test_delay_loads(1'b1);
       "snapshot_stream":          test_snapshot_stream();
       "snapshot_sdram_reset":     test_snapshot_sdram_reset();
       "snapshot_clock_stop":      test_snapshot_clock_stop();
@@ -3049,6 +3054,7 @@ module tb_top
       "agc_frame_gain_delay":     check_agc_frames(AGC_DELAY);
       "gap_frame_max":            check_gap_frames();
       "slip_opposite_sides":      check_slips();
+      "rx_delay_load_streaming", "rx_delay_load_timed": check_delay_loads();
       "snapshot_stream", "snapshot_sdram_reset", "snapshot_clock_stop": begin
         int uplinks, responses, snapshots;
 
@@ -3235,5 +3241,6 @@ module tb_top
   endfunction
 
 `include "tb_top_snapshot.svh"
+`include "tb_top_delay.svh"
 
 endmodule
