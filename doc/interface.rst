@@ -1379,7 +1379,7 @@ The radio head sends one uplink frame per port in every frame period (15.625 µs
    * - Payload length
      - 1,440
 
-Consecutive uplink frames of a port carry times exactly 240 apart. Both ports use the one ``RX_DELAY`` and place their samples on one grid, so they send the same time in the same frame period. The AGC changes its gain only at frame boundaries, so one code per channel describes the whole frame, and the baseband unit must undo it before beamforming. A load that changes ``RX_DELAY`` by other than a multiple of 240 moves the frame boundary. The frame in progress is then dropped if it ends short, or sent with its first 240 samples if it runs long, and its gain code carries over into the first frame on the new boundary (specification, section "AGC frames").
+While ``RX_DELAY`` is unchanged, consecutive uplink frames of a port carry times exactly 240 apart. Both ports use the one ``RX_DELAY`` and place their samples on one grid, so they send the same time in the same frame period. The AGC changes its gain only at frame boundaries, so one code per channel describes the whole frame, and the baseband unit must undo it before beamforming. A load that changes ``RX_DELAY`` by other than a multiple of 240 moves the frame boundary. The frame in progress is then dropped if it ends short, or sent with its first 240 samples if it runs long, and its gain code carries over into the first frame on the new boundary (specification, section "AGC frames"). A dropped frame keeps its sequence number, so you see it as a gap. Every frame that is sent carries a time that is a multiple of 240, taken with the ``RX_DELAY`` that placed its first sample, but across a load the step between times can differ from 240. A change by a multiple of 240 leaves the boundary in place and moves the times by the change, so a raise repeats times already sent and a reduction skips times.
 
 Every frame that contains a stamp at which its sample port was lost, the frame in progress included, has both valid flags clear and all samples zero. The uplink cadence and the sequence numbers continue while a port is lost. After recovery the port restarts at a port frame boundary, and the first frame with its valid flags set starts there. A common slip made while the other port is down moves that port's kept slot and is counted in its slip count, but is not flagged. A sample's stamp is the time at its filters' centre taps, so the last valid frame before a loss and the first after the restart can hold samples near their edge that carry the filters' transient (specification, section "Lost samples").
 
@@ -1962,7 +1962,7 @@ A 48-bit MAC address is written as HI (first two bytes) and LO (last four bytes)
    :widths: 8, 14, 6, 14, 6, 10, 6, 36
 
    0x0C00, UL_FRAMES, 31:0, count, RO, 0, , "Uplink frames built (dsp)"
-   0x0C01, UL_DROPPED, 31:0, count, RO, 0, , "Uplink frames discarded because the eth_tx domain was in reset (dsp)"
+   0x0C01, UL_DROPPED, 31:0, count, RO, 0, , "Uplink frames built but not sent, because the eth_tx domain was in reset, the uplink FIFO was full or an RX_DELAY load ended them short (dsp)"
    0x0C02, UL_INVALID, 31:0, count, RO, 0, , "Uplink frames with a channel marked invalid (dsp)"
    0x0C03, UNDERRUN_0, 31:0, count, RO, 0, , "Samples of the pair's first channel played as zero because the jitter buffer tag did not match (dsp)"
    0x0C04, UNDERRUN_1, 31:0, count, RO, 0, , "Same for the second channel (dsp)"

@@ -754,6 +754,20 @@ of these slots, both channels are flagged invalid and the payload is sent as
 zeros, the frame in progress included. Section "Lost samples" explains why the
 chain's own mark is not used and what the frames next to a loss carry.
 
+A load of R that moves the boundary opens the next frame at the first sample
+that matches the new R. The frame in progress is then closed short, or runs
+on past 240 samples and is sent with its first 240. The header time of every
+frame is taken with the R that placed its boundary, so it is a multiple of 240
+even when the load lands on the frame start. A frame that is closed without
+being sent, because it ended short or its payload FIFO filled, has already
+written words into the FIFO. Its header entry then carries a discard bit, and
+the transmit MAC drops that frame's words ahead of the next frame. The MAC
+does the same for an uplink frame that it cuts before taking its first word.
+The words are dropped in every MAC state except an uplink payload, one every
+other eth_tx cycle. The longest such frame, closed at 239 samples, leaves 717
+words, which take 1,434 cycles, well inside the 1,953 byte times before the
+next frame's header.
+
 The deframer accepts a downlink frame only if it passes the receive checks
 (Interface document, section "Receive checks") and its time is inside the
 arrival window. It writes each sample at the jitter buffer address given by
