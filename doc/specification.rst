@@ -1113,7 +1113,7 @@ Resources
 =========
 
 The table gives the resources of each unit in the whole image, from
-synthesis of commit df014b0 with ``make resources``, counted by instance path
+synthesis of commit 333f6e6 with ``make resources``, counted by instance path
 in the flattened netlist (scripts/synth_units.py). A CCU2C counts as two LUT4
 and a TRELLIS_DPR16X4 as four, as nextpnr packs them. Fold 3 is the grade 7
 image, synthesized for its counts. The estimates are those of the
@@ -1139,112 +1139,112 @@ has no row of its own.
    * - Sample port
      - 2
      - 1,200
-     - 3,019
+     - 3,017
      - 1,786
      - 0
      - 0
      - 0
      - 0
-     - 3,011
+     - 2,847
      - 0
    * - Receive chain
      - 4
      - 11,200
-     - 19,317
-     - 14,425
+     - 19,324
+     - 14,421
      - 8
      - 8
      - 40
      - 32
-     - 20,550
+     - 20,567
      - 40
    * - Transmit chain
      - 4
      - 10,000
-     - 10,506
-     - 10,250
+     - 10,510
+     - 10,254
      - 8
      - 8
      - 36
      - 32
-     - 11,711
+     - 11,850
      - 44
    * - CFR
      - 4
      - 12,000
-     - 13,788
+     - 13,803
      - 10,980
      - 16
      - 16
      - 24
      - 24
-     - 15,079
+     - 15,082
      - 32
    * - Fronthaul port
      - 2
      - 6,000
-     - 6,912
-     - 6,487
+     - 7,057
+     - 6,625
      - 68
      - 71
      - 0
      - 0
-     - 6,971
+     - 7,048
      - 0
    * - Snapshot engine, SDRAM controller
      - 1
      - 2,500
-     - 1,940
-     - 1,448
+     - 1,884
+     - 1,435
      - 6
      - 4
      - 0
      - 0
-     - 1,867
+     - 1,875
      - 0
    * - Time base
      - 1
      - 1,200
-     - 2,228
-     - 1,273
+     - 2,109
+     - 1,233
      - 0
      - 0
      - 2
      - 0
-     - 2,230
+     - 2,880
      - 0
    * - Control unit
      - 1
      - 2,000
-     - 1,226
-     - 895
+     - 770
+     - 670
      - 4
      - 1
      - 0
      - 0
-     - 717
+     - 1,258
      - 0
    * - Top level (resets, bridges, register bus, I/O)
      - 1
      - -
-     - 3,796
-     - 4,788
+     - 4,436
+     - 5,068
      - -
      - 0
      - -
      - 0
-     - 4,351
+     - 3,163
      - 0
    * - Total
      - -
      - 46,100
-     - 62,732
-     - 52,332
+     - 62,910
+     - 52,472
      - 110
      - 108
      - 102
      - 88
-     - 66,487
+     - 66,570
      - 116
    * - LFE5U-85F
      - -
@@ -1258,8 +1258,8 @@ has no row of its own.
      - 83,640
      - 156
 
-The image uses 62,732 LUT4 at fold 4 and 66,487 at fold 3, 36 % and 44 % over
-the estimate of 46,100, and it fits the device at both folds (75 % and 79 %
+The image uses 62,910 LUT4 at fold 4 and 66,570 at fold 3, 36 % and 44 % over
+the estimate of 46,100, and it fits the device at both folds (75 % and 80 %
 of the LUT4). The largest overruns are the receive chain, whose halfband
 adder trees are registered at every level, and the top level. The
 multipliers stay below the estimate of 102, because the time base forms its

@@ -1,6 +1,6 @@
 # Full-length rate run
 
-Command: `make rates BUILD=/var/cache/oriole-rrh/so-rates-build JOBS=2 RUNS=runs` on commit df014b0358bc, Verilator 5.046 2026-02-28 rev conda-forge build 0. Simulated time 21.642 ms, wall time 6.8 min.
+Command: `make rates BUILD=/var/cache/oriole-rrh/so-rates-build JOBS=3 RUNS=runs` on commit 333f6e608309, Verilator 5.046 2026-02-28 rev conda-forge build 0. Simulated time 21.642 ms, wall time 6.5 min.
 
 The bench (tb/rates) runs rrh_top with both transceiver models and both PHY models and streams all four channels both ways. The first millisecond replays the stream_all_channels scenario with its own checks, and the downlink then goes on at one frame per port and frame period. The stream is measured over 1,280 frame periods. A capture of 30,720 periods of the four receive streams is taken during the stream and read out over port 0 from about 0.2 ms after the arm, so a long capture is read while it is still being written. Frames, bytes and gaps are counted at the RGMII pins, port samples at the transceiver's FB_CLK sampling point and WRITE commands at the SDRAM pins. The tolerance scale was 1.
 
