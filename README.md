@@ -158,7 +158,7 @@ Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it are listed un
 - The behavioural PLL models run 2.56 ppm fast against a 40 MHz TCXO; the top-level testbench measures this and locks its own clocks to them.
 - Synthesis maps LUTs without ABC's &mfs, because &mfs aborts on an assertion for some netlists of this design. read_slang cannot take primitive parameters from a black box, so synthesis reads the ECP5 cell library of the installed Yosys as a `-v` file, with the DP16KD declaration cut from its simulation library at build time.
 - The run record of `make pnr` runs the crossing check on the committed seed only, so when that seed does not route the routed seeds are checked by hand (as in runs/2026-12-22-grade8-discard). That run's check counts 159 crossing cells against 160 in the run before it, and which cell is missing was not traced. `make results` reruns the model figures, the vectors, every out-of-context unit and the full-size run; the rate run, coverage, resources, the Icarus run and the netlist test are targets of their own.
-- CI takes about 23 minutes on a clean clone with an empty HOME (the dry run of commit 43dada1 on a 15-core machine: 1,396 s of steps, the top bench 507 s and the planted faults 542 s of them), above the twenty-minute aim. The planted fault F013 alone builds the snapshot bench (4 to 8 minutes), and the two PHY reset tests wait out the 13 ms power-up hold (about four minutes each).
+- CI takes about 26 minutes on a clean clone with an empty HOME (the dry run of commit 0ee4ddc on a 15-core machine: 1,535 s of steps, the top bench 565 s and the planted faults 592 s of them), above the twenty-minute aim. The planted fault F013 alone builds the snapshot bench (4 to 8 minutes), and the two PHY reset tests wait out the 13 ms power-up hold (about four minutes each).
 - Testbench gaps: tb_sample_port never reads a late entry; tb_fh_port accepts any cut frame inside its dsp reset window; the committed vectors exercise the AGC decision over 8 frames only; tb_snapshot checks `readout_last` on neither a stopped nor an aborted read-out. RTL faults are drawn from every line of a file that a testbench lists, without coverage.
 - AGC framing: the AGC and the framers use the same RX_DELAY for every output only because the framers take it three even samples later, which is shown by cycle counting and by the receive chain bench's loads. The top-level tests that load RX_DELAY while streaming run with a manual gain, so they check the framers and not the AGC's framing. With RX_DELAY of 198 modulo 240 and a grid that starts on a frame flag, the very first AGC frame start can be missed. The top-level AGC tests use channel 0 of port 0 with the reset step-up only, do not catch a gain change within the first eight samples of a frame or a header code off by a constant, and the top bench's own streams have equal power in every 240-sample window, so its vectors cannot tell the AGC's framing.
 - RX_DELAY load tests: the reference samples are the design's own frames at RX_DELAY 0, so an alignment error common to all of them is caught only by `stream_all_channels` against the model, and a sample error of a multiple of 720 stamps does not show in the data. The expected frames follow the specification's point at which the AGC takes R (grid sample 2m + 18). No test raises R by 240 or more, because the bench's scoreboard rejects the repeated frame time that this gives.
