@@ -1962,7 +1962,7 @@ A 48-bit MAC address is written as HI (first two bytes) and LO (last four bytes)
    :widths: 8, 14, 6, 14, 6, 10, 6, 36
 
    0x0C00, UL_FRAMES, 31:0, count, RO, 0, , "Uplink frames built (dsp)"
-   0x0C01, UL_DROPPED, 31:0, count, RO, 0, , "Uplink frames built but not sent, because the eth_tx domain was in reset, the uplink FIFO was full or an RX_DELAY load ended them short (dsp)"
+   0x0C01, UL_DROPPED, 31:0, count, RO, 0, , "Uplink frames built but not sent, because the eth_tx domain was in reset, the uplink payload or header FIFO was full or an RX_DELAY load ended them short (dsp)"
    0x0C02, UL_INVALID, 31:0, count, RO, 0, , "Uplink frames with a channel marked invalid (dsp)"
    0x0C03, UNDERRUN_0, 31:0, count, RO, 0, , "Samples of the pair's first channel played as zero because the jitter buffer tag did not match (dsp)"
    0x0C04, UNDERRUN_1, 31:0, count, RO, 0, , "Same for the second channel (dsp)"

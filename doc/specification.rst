@@ -758,15 +758,28 @@ A load of R that moves the boundary opens the next frame at the first sample
 that matches the new R. The frame in progress is then closed short, or runs
 on past 240 samples and is sent with its first 240. The header time of every
 frame is taken with the R that placed its boundary, so it is a multiple of 240
-even when the load lands on the frame start. A frame that is closed without
-being sent, because it ended short or its payload FIFO filled, has already
-written words into the FIFO. Its header entry then carries a discard bit, and
-the transmit MAC drops that frame's words ahead of the next frame. The MAC
-does the same for an uplink frame that it cuts before taking its first word.
-The words are dropped in every MAC state except an uplink payload, one every
-other eth_tx cycle. The longest such frame, closed at 239 samples, leaves 717
-words, which take 1,434 cycles, well inside the 1,953 byte times before the
-next frame's header.
+even when the load lands on the frame start.
+
+The payload FIFO holds a frame's words back from the transmit MAC until the
+frame closes. At each boundary the framer writes the header entry of the
+closing frame and commits its words only if the frame holds 240 samples, its
+payload FIFO never filled or reset, and the header FIFO has room for the
+entry. Any other frame, ended short by a load, cut by a full payload FIFO or
+closed while the header FIFO is full, is counted as dropped and its words are
+taken back, so the MAC never sees them and the next frame's words follow the
+last sent frame's. A frame is therefore sent only with its own header entry,
+however many boundaries fall within one MAC busy period. The entry of a
+period without a sent frame carries send clear and only marks the cadence
+(section "Transmit cadence"). If the header FIFO is full, the mark is lost
+and the MAC's schedule runs on from the entry before it.
+
+The committed words reach the MAC one per dsp cycle, because the FIFO's Gray
+pointer may move by one step per write clock only. The MAC takes the first
+word at least 46 eth_tx cycles after it takes the header, for the preamble
+and headers, and then one word every other cycle, so at fold 3 (92.16 MHz)
+the pointer keeps ahead of the reads from the first word on. If a word were
+still missing, the MAC would cut the frame with an inverted FCS and drop the
+rest of its words, one every other eth_tx cycle outside an uplink payload.
 
 The deframer accepts a downlink frame only if it passes the receive checks
 (Interface document, section "Receive checks") and its time is inside the

@@ -32,7 +32,8 @@ module rrh_fh_framer
   output logic            payload_valid,
   output payload_word_t   payload_word,
   input  logic            payload_ready,
-  input  logic [10:0]     payload_level,
+  output logic            payload_commit,
+  output logic            payload_rollback,
   output logic            header_valid,
   output uplink_header_t  header,
   input  logic            header_ready
@@ -194,7 +195,7 @@ module rrh_fh_framer
   logic [47:0] pair;
   logic        pair_first, pair_last;
   uplink_header_t frame;
-  logic        frame_done, frame_invalid, frame_dropped;
+  logic        frame_done, frame_invalid, frame_dropped, sending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -228,11 +229,11 @@ module rrh_fh_framer
         // Close the frame in progress, or mark the period
         frame_done    <= building;
         frame_invalid <= building && frame.flags[1:0] != 2'b11;
-        frame_dropped <= building && !(frame_ok && payload_ready && header_ready && samples == 8'd240);
+        frame_dropped <= building && !sending;
 
         // Open the next one
         building <= enable_in;
-        frame_ok <= payload_ready && header_ready;
+        frame_ok <= payload_ready;
         samples  <= '0;
         if (enable_in) number_next <= number_next + 1'b1;
         slip_pending        <= 1'b0;
@@ -257,7 +258,6 @@ module rrh_fh_framer
   always_ff @(posedge clk) begin
     if (boundary && enable_in)
       frame <= '{send:       1'b0,
-                 discard:    1'b0,
                  flags:      {2'b00, holdover_in, locked_in,
                               slip_in ? slip_repeat_in : slip_pending && slip_pending_repeat,
                               slip_pending || slip_in, 2'b11},
@@ -281,30 +281,19 @@ module rrh_fh_framer
     end
   end
 
-  // Note a frame whose first word is in the payload FIFO
-  // A frame closed without being sent, short or cut by a full FIFO, leaves
-  // its words ahead of the next frame, and its header tells the MAC to drop
-  // them. A FIFO reset clears them, which shows as not ready at level 0
-  // (a full FIFO holds 1,023 or more words).
-  logic words_kept, fifo_cleared;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      words_kept   <= 1'b0;
-      fifo_cleared <= 1'b0;
-    end else begin
-      fifo_cleared <= !payload_ready && payload_level == 11'd0;
-      if (boundary || fifo_cleared)                                 words_kept <= 1'b0;
-      else if (payload_valid && payload_ready && payload_word.first) words_kept <= 1'b1;
-    end
-  end
-
   // Send the header of the closing frame, or a bare mark, at each boundary
+  // A frame's words stay hidden from the MAC until its header is written
+  // with send set. Every other frame, short, cut by a full payload FIFO or
+  // closed while the header FIFO is full, has its words taken back, so
+  // nothing is left ahead of the next frame.
+  assign sending = building && frame_ok && payload_ready && header_ready && samples == 8'd240;
+
   always_comb begin
-    header_valid   = boundary;
-    header         = frame;
-    header.send    = building && frame_ok && payload_ready && samples == 8'd240;
-    header.discard = building && words_kept && !header.send;
+    header_valid     = boundary;
+    header           = frame;
+    header.send      = sending;
+    payload_commit   = boundary && sending;
+    payload_rollback = boundary && !sending;
   end
 
   // Write three words per sample pair

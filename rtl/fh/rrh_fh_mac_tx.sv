@@ -198,12 +198,10 @@ module rrh_fh_mac_tx
                        :                    !response_valid;
   assign final_byte    = kind == RESPONSE ? response_byte.last : remaining == 11'd1;
 
-  // Drop words of frames that are not sent, one every other cycle
+  // Drop words of cut uplink frames, one every other cycle
   // Continuation words at the head are always stale. A first word is stale
-  // while discards counts frames whose words were left: a header with
-  // discard set, or an uplink frame cut before its first word. Headers come
-  // in FIFO order, so the first word at the head is the oldest of them.
-  // Words are dropped in every state but an uplink payload.
+  // while discards counts uplink frames cut before their first word was
+  // taken. Words are dropped in every state but an uplink payload.
   logic stale_word, stale_first, dropping, drop_first, cut_first;
 
   assign dropping   = !(state == PAYLOAD && kind == UPLINK);
@@ -221,7 +219,7 @@ module rrh_fh_mac_tx
       if (uplink_flush)
         discards <= '0;
       else
-        discards <= discards + 3'(header_pop && header.discard) + 3'(cut_first) - 3'(drop_first);
+        discards <= discards + 3'(cut_first) - 3'(drop_first);
     end
   end
 

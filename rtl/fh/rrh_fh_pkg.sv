@@ -4,11 +4,9 @@ package rrh_fh_pkg;
 
   // Uplink header fields, dsp to eth_tx once per frame period
   // A period without a frame still sends an entry, with send clear, so the
-  // transmit MAC keeps the cadence. discard marks a frame that is not sent
-  // but left words in the payload FIFO, which the MAC must drop.
+  // transmit MAC keeps the cadence.
   typedef struct packed {
     logic        send;
-    logic        discard;
     logic [7:0]  flags;
     logic [31:0] number;
     logic [31:0] stamp;

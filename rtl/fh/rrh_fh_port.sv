@@ -121,8 +121,8 @@ module rrh_fh_port
   end
 
   // Uplink framer
-  logic           payload_write_valid, payload_write_ready, header_write_valid, header_write_ready;
-  logic [10:0]    payload_write_level;
+  logic           payload_write_valid, payload_write_ready, payload_commit, payload_rollback;
+  logic           header_write_valid, header_write_ready;
   payload_word_t  payload_write;
   uplink_header_t header_write;
 
@@ -147,7 +147,8 @@ module rrh_fh_port
     .payload_valid      (payload_write_valid),
     .payload_word       (payload_write),
     .payload_ready      (payload_write_ready),
-    .payload_level      (payload_write_level),
+    .payload_commit     (payload_commit),
+    .payload_rollback   (payload_rollback),
     .header_valid       (header_write_valid),
     .header             (header_write),
     .header_ready       (header_write_ready)
@@ -193,37 +194,41 @@ module rrh_fh_port
   logic           payload_valid, payload_pop, header_valid, header_pop;
   payload_word_t  payload_word;
   uplink_header_t header;
-  logic [10:0]    unused_payload_level;
+  logic [10:0]    unused_payload_levels [2];
   logic [2:0]     unused_header_levels [2];
 
-  rrh_async_fifo #(.WIDTH($bits(payload_word_t)), .DEPTH(1024), .BLOCK_RAM(1'b1)) u_payload_fifo (
-    .write_clk   (clk),
-    .write_rst   (uplink_flush),
-    .write_valid (payload_write_valid),
-    .write_data  (payload_write),
-    .write_ready (payload_write_ready),
-    .write_level (payload_write_level),
-    .read_clk    (eth_tx_clk),
-    .read_rst    (tx_rst),
-    .read_valid  (payload_valid),
-    .read_data   (payload_word),
-    .read_ready  (payload_pop),
-    .read_level  (unused_payload_level)
+  rrh_async_fifo #(.WIDTH($bits(payload_word_t)), .DEPTH(1024), .BLOCK_RAM(1'b1), .COMMIT(1'b1)) u_payload_fifo (
+    .write_clk      (clk),
+    .write_rst      (uplink_flush),
+    .write_valid    (payload_write_valid),
+    .write_data     (payload_write),
+    .write_ready    (payload_write_ready),
+    .write_level    (unused_payload_levels[0]),
+    .write_commit   (payload_commit),
+    .write_rollback (payload_rollback),
+    .read_clk       (eth_tx_clk),
+    .read_rst       (tx_rst),
+    .read_valid     (payload_valid),
+    .read_data      (payload_word),
+    .read_ready     (payload_pop),
+    .read_level     (unused_payload_levels[1])
   );
 
   rrh_async_fifo #(.WIDTH($bits(uplink_header_t)), .DEPTH(4)) u_header_fifo (
-    .write_clk   (clk),
-    .write_rst   (uplink_flush),
-    .write_valid (header_write_valid),
-    .write_data  (header_write),
-    .write_ready (header_write_ready),
-    .write_level (unused_header_levels[0]),
-    .read_clk    (eth_tx_clk),
-    .read_rst    (tx_rst),
-    .read_valid  (header_valid),
-    .read_data   (header),
-    .read_ready  (header_pop),
-    .read_level  (unused_header_levels[1])
+    .write_clk      (clk),
+    .write_rst      (uplink_flush),
+    .write_valid    (header_write_valid),
+    .write_data     (header_write),
+    .write_ready    (header_write_ready),
+    .write_level    (unused_header_levels[0]),
+    .write_commit   (1'b0),
+    .write_rollback (1'b0),
+    .read_clk       (eth_tx_clk),
+    .read_rst       (tx_rst),
+    .read_valid     (header_valid),
+    .read_data      (header),
+    .read_ready     (header_pop),
+    .read_level     (unused_header_levels[1])
   );
 
   // Control responses and snapshot frames, port 0 only
@@ -259,34 +264,38 @@ module rrh_fh_port
     end
 
     rrh_async_fifo #(.WIDTH($bits(stream_byte_t)), .DEPTH(1024), .BLOCK_RAM(1'b1)) u_response_fifo (
-      .write_clk   (ctl_clk),
-      .write_rst   (ctl_fifo_rst),
-      .write_valid (control_response.valid && length_ready),
-      .write_data  (stream_byte_t'{first: control_response.first, last: control_response.last,
+      .write_clk      (ctl_clk),
+      .write_rst      (ctl_fifo_rst),
+      .write_valid    (control_response.valid && length_ready),
+      .write_data     (stream_byte_t'{first: control_response.first, last: control_response.last,
                                    data: control_response.data}),
-      .write_ready (data_ready),
-      .write_level (unused_response_levels[0]),
-      .read_clk    (eth_tx_clk),
-      .read_rst    (tx_rst),
-      .read_valid  (response_valid),
-      .read_data   (response_byte),
-      .read_ready  (response_pop),
-      .read_level  (unused_response_levels[1])
+      .write_ready    (data_ready),
+      .write_level    (unused_response_levels[0]),
+      .write_commit   (1'b0),
+      .write_rollback (1'b0),
+      .read_clk       (eth_tx_clk),
+      .read_rst       (tx_rst),
+      .read_valid     (response_valid),
+      .read_data      (response_byte),
+      .read_ready     (response_pop),
+      .read_level     (unused_response_levels[1])
     );
 
     rrh_async_fifo #(.WIDTH(11), .DEPTH(4)) u_length_fifo (
-      .write_clk   (ctl_clk),
-      .write_rst   (ctl_fifo_rst),
-      .write_valid (control_response.valid && control_response.last && data_ready),
-      .write_data  (response_length),
-      .write_ready (length_ready),
-      .write_level (unused_length_levels[0]),
-      .read_clk    (eth_tx_clk),
-      .read_rst    (tx_rst),
-      .read_valid  (length_valid),
-      .read_data   (length_bytes),
-      .read_ready  (length_pop),
-      .read_level  (unused_length_levels[1])
+      .write_clk      (ctl_clk),
+      .write_rst      (ctl_fifo_rst),
+      .write_valid    (control_response.valid && control_response.last && data_ready),
+      .write_data     (response_length),
+      .write_ready    (length_ready),
+      .write_level    (unused_length_levels[0]),
+      .write_commit   (1'b0),
+      .write_rollback (1'b0),
+      .read_clk       (eth_tx_clk),
+      .read_rst       (tx_rst),
+      .read_valid     (length_valid),
+      .read_data      (length_bytes),
+      .read_ready     (length_pop),
+      .read_level     (unused_length_levels[1])
     );
 
     rrh_fh_snapshot_buffer u_snapshot (
@@ -499,7 +508,7 @@ module rrh_fh_port
   );
 
   logic unused;
-  assign unused = ^{unused_payload_level,
+  assign unused = ^{unused_payload_levels[0], unused_payload_levels[1],
                     unused_header_levels[0], unused_header_levels[1]};
 
 endmodule

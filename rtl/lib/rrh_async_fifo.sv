@@ -3,7 +3,8 @@
 module rrh_async_fifo #(
   parameter int unsigned WIDTH     = 24,
   parameter int unsigned DEPTH     = 16,     // power of two from 4, at most 1024 in block RAM
-  parameter bit          BLOCK_RAM = 1'b0    // 0 LUT RAM, 1 DP16KD slices
+  parameter bit          BLOCK_RAM = 1'b0,   // 0 LUT RAM, 1 DP16KD slices
+  parameter bit          COMMIT    = 1'b0    // 1 words reach the read side only once committed
 ) (
   input  logic                       write_clk,
   input  logic                       write_rst,
@@ -11,6 +12,8 @@ module rrh_async_fifo #(
   input  logic [WIDTH-1:0]           write_data,
   output logic                       write_ready,
   output logic [$clog2(DEPTH):0]     write_level,
+  input  logic                       write_commit,     // with COMMIT, words so far, this cycle's included
+  input  logic                       write_rollback,   // with COMMIT, drop uncommitted words and this cycle's
 
   input  logic                       read_clk,
   input  logic                       read_rst,
@@ -45,7 +48,7 @@ module rrh_async_fifo #(
   rrh_reset_sync #(.STAGES(2)) u_write_hold (.clk(write_clk), .rst_in(write_seen | read_seen), .rst_out(write_hold));
   rrh_reset_sync #(.STAGES(2)) u_read_hold  (.clk(read_clk),  .rst_in(write_seen | read_seen), .rst_out(read_hold));
 
-  logic [ADDR_W:0] write_pointer, write_gray, write_gray_next, read_gray_synced, read_pointer_synced;
+  logic [ADDR_W:0] write_pointer, write_gray, read_gray_synced, read_pointer_synced;
   logic [ADDR_W:0] read_pointer, read_gray, write_gray_synced, write_pointer_synced, full_gray;
   logic            full, full_if_write, full_if_idle, write_enable, empty, read_advance;
 
@@ -61,18 +64,25 @@ module rrh_async_fifo #(
   endfunction
 
   // Write pointer
-  // write_gray_next holds the Gray code of the pointer after the next write.
-  assign write_enable = write_valid & write_ready;
+  // fill_gray_next holds the Gray code of the pointer after the next write.
+  logic [ADDR_W:0] fill_gray, fill_gray_next, rollback_gray, rollback_gray_next, rollback_pointer;
+  logic            rollback;
+
+  assign write_enable = write_valid & write_ready & ~rollback;
 
   always_ff @(posedge write_clk or posedge write_hold) begin
     if (write_hold) begin
-      write_pointer   <= '0;
-      write_gray      <= '0;
-      write_gray_next <= to_gray((ADDR_W + 1)'(1));
+      write_pointer  <= '0;
+      fill_gray      <= '0;
+      fill_gray_next <= to_gray((ADDR_W + 1)'(1));
+    end else if (rollback) begin
+      write_pointer  <= rollback_pointer;
+      fill_gray      <= rollback_gray;
+      fill_gray_next <= rollback_gray_next;
     end else if (write_enable) begin
-      write_pointer   <= write_pointer + 1'b1;
-      write_gray      <= write_gray_next;
-      write_gray_next <= to_gray(write_pointer + (ADDR_W + 1)'(2));
+      write_pointer  <= write_pointer + 1'b1;
+      fill_gray      <= fill_gray_next;
+      fill_gray_next <= to_gray(write_pointer + (ADDR_W + 1)'(2));
     end
   end
 
@@ -89,17 +99,71 @@ module rrh_async_fifo #(
   // The flag is compared against the read pointer as synchronized in the
   // cycle before, so it may clear one write clock late but is never clear
   // while the FIFO is full. This keeps the compare off the RAM write enable.
+  // Uncommitted words count as held.
   assign full_gray     = {~read_gray_synced[ADDR_W:ADDR_W-1], read_gray_synced[ADDR_W-2:0]};
-  assign full_if_write = write_gray_next == full_gray;
-  assign full_if_idle  = write_gray == full_gray;
+  assign full_if_write = fill_gray_next == full_gray;
+  assign full_if_idle  = fill_gray == full_gray;
 
   always_ff @(posedge write_clk or posedge write_hold) begin
-    if (write_hold) full <= 1'b0;
-    else            full <= write_enable ? full_if_write : full_if_idle;
+    if (write_hold)    full <= 1'b0;
+    else if (rollback) full <= rollback_gray == full_gray;
+    else               full <= write_enable ? full_if_write : full_if_idle;
   end
 
   assign write_ready = ~full & ~write_hold;
   assign write_level = write_pointer - read_pointer_synced;
+
+  // Publish the pointer to the read side
+  if (!COMMIT) begin : g_direct
+
+    logic unused_commit;
+
+    assign unused_commit      = write_commit ^ write_rollback;
+    assign write_gray         = fill_gray;
+    assign rollback           = 1'b0;
+    assign rollback_pointer   = write_pointer;
+    assign rollback_gray      = fill_gray;
+    assign rollback_gray_next = fill_gray_next;
+
+  end else begin : g_commit
+
+    // Advance the published pointer one word per clock up to the commit
+    // A commit can move the pointer by a whole frame, and a Gray pointer may
+    // change by one step per write clock only, or the read side can sample
+    // a code that was never written. Words become readable at the write
+    // clock's rate after the commit.
+    logic [ADDR_W:0] commit_pointer, commit_gray, commit_gray_next, published, published_gray;
+    logic [ADDR_W:0] written;
+
+    assign written  = write_enable ? write_pointer + 1'b1 : write_pointer;
+    assign rollback = write_rollback;
+
+    always_ff @(posedge write_clk or posedge write_hold) begin
+      if (write_hold) begin
+        commit_pointer   <= '0;
+        commit_gray      <= '0;
+        commit_gray_next <= to_gray((ADDR_W + 1)'(1));
+        published  <= '0;
+        published_gray     <= '0;
+      end else begin
+        if (write_commit && !rollback) begin
+          commit_pointer   <= written;
+          commit_gray      <= to_gray(written);
+          commit_gray_next <= to_gray(written + 1'b1);
+        end
+        if (published != commit_pointer) begin
+          published <= published + 1'b1;
+          published_gray    <= to_gray(published + 1'b1);
+        end
+      end
+    end
+
+    assign write_gray         = published_gray;
+    assign rollback_pointer   = commit_pointer;
+    assign rollback_gray      = commit_gray;
+    assign rollback_gray_next = commit_gray_next;
+
+  end
 
   // Read pointer
   always_ff @(posedge read_clk or posedge read_hold) begin

@@ -90,18 +90,20 @@ module rrh_snapshot
     .DEPTH     (FIFO_DEPTH),
     .BLOCK_RAM (1'b1)
   ) u_capture_fifo (
-    .write_clk   (clk),
-    .write_rst   (rst),
-    .write_valid (capture_valid),
-    .write_data  (capture_in),
-    .write_ready (capture_write_ready),
-    .write_level (capture_level),
-    .read_clk    (sdram_clk),
-    .read_rst    (sdram_rst),
-    .read_valid  (capture_out_valid),
-    .read_data   (capture_out),
-    .read_ready  (capture_out_ready),
-    .read_level  (capture_read_level)
+    .write_clk      (clk),
+    .write_rst      (rst),
+    .write_valid    (capture_valid),
+    .write_data     (capture_in),
+    .write_ready    (capture_write_ready),
+    .write_level    (capture_level),
+    .write_commit   (1'b0),
+    .write_rollback (1'b0),
+    .read_clk       (sdram_clk),
+    .read_rst       (sdram_rst),
+    .read_valid     (capture_out_valid),
+    .read_data      (capture_out),
+    .read_ready     (capture_out_ready),
+    .read_level     (capture_read_level)
   );
 
   // Cross the status levels
@@ -201,18 +203,20 @@ module rrh_snapshot
     .DEPTH     (FIFO_DEPTH),
     .BLOCK_RAM (1'b1)
   ) u_readout_fifo (
-    .write_clk   (sdram_clk),
-    .write_rst   (sdram_rst),
-    .write_valid (readout_in_valid),
-    .write_data  (readout_in),
-    .write_ready (readout_in_ready),
-    .write_level (readout_level),
-    .read_clk    (eth_tx_clk),
-    .read_rst    (eth_tx_rst),
-    .read_valid  (readout_out_valid),
-    .read_data   (readout_out),
-    .read_ready  (readout_out_ready),
-    .read_level  (readout_read_level)
+    .write_clk      (sdram_clk),
+    .write_rst      (sdram_rst),
+    .write_valid    (readout_in_valid),
+    .write_data     (readout_in),
+    .write_ready    (readout_in_ready),
+    .write_level    (readout_level),
+    .write_commit   (1'b0),
+    .write_rollback (1'b0),
+    .read_clk       (eth_tx_clk),
+    .read_rst       (eth_tx_rst),
+    .read_valid     (readout_out_valid),
+    .read_data      (readout_out),
+    .read_ready     (readout_out_ready),
+    .read_level     (readout_read_level)
   );
 
   rrh_snapshot_output u_output (

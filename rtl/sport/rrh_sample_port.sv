@@ -160,33 +160,37 @@ module rrh_sample_port
   // after next, so a clock that stops at the start of a port sample leaves
   // the one two before it unwritten.
   rrh_async_fifo #(.WIDTH($bits(rx_entry_t)), .DEPTH(STORE), .BLOCK_RAM(1'b0)) u_rx_fifo (
-    .write_clk   (trx_clk),
-    .write_rst   (trx_rst),
-    .write_valid (entry_valid),
-    .write_data  (entry),
-    .write_ready (entry_ready),
-    .write_level (unused_rx_write_level),
-    .read_clk    (clk),
-    .read_rst    (rst),
-    .read_valid  (received_valid),
-    .read_data   (received),
-    .read_ready  (1'b1),
-    .read_level  (unused_rx_read_level)
+    .write_clk      (trx_clk),
+    .write_rst      (trx_rst),
+    .write_valid    (entry_valid),
+    .write_data     (entry),
+    .write_ready    (entry_ready),
+    .write_level    (unused_rx_write_level),
+    .write_commit   (1'b0),
+    .write_rollback (1'b0),
+    .read_clk       (clk),
+    .read_rst       (rst),
+    .read_valid     (received_valid),
+    .read_data      (received),
+    .read_ready     (1'b1),
+    .read_level     (unused_rx_read_level)
   );
 
   rrh_async_fifo #(.WIDTH($bits(tx_entry_t)), .DEPTH(STORE), .BLOCK_RAM(1'b0)) u_tx_fifo (
-    .write_clk   (clk),
-    .write_rst   (rst),
-    .write_valid (written_valid),
-    .write_data  (written),
-    .write_ready (written_ready),
-    .write_level (unused_tx_write_level),
-    .read_clk    (trx_clk),
-    .read_rst    (trx_rst),
-    .read_valid  (launch_valid),
-    .read_data   (launch),
-    .read_ready  (launch_pop),
-    .read_level  (unused_tx_read_level)
+    .write_clk      (clk),
+    .write_rst      (rst),
+    .write_valid    (written_valid),
+    .write_data     (written),
+    .write_ready    (written_ready),
+    .write_level    (unused_tx_write_level),
+    .write_commit   (1'b0),
+    .write_rollback (1'b0),
+    .read_clk       (trx_clk),
+    .read_rst       (trx_rst),
+    .read_valid     (launch_valid),
+    .read_data      (launch),
+    .read_ready     (launch_pop),
+    .read_level     (unused_tx_read_level)
   );
 
   // Release of the loss hold from the trx side

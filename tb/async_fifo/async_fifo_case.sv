@@ -44,18 +44,20 @@ module async_fifo_case #(
   pointer_t read_level;
 
   rrh_async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .BLOCK_RAM(BLOCK_RAM)) dut (
-    .write_clk   (write_clk),
-    .write_rst   (write_rst),
-    .write_valid (write_valid),
-    .write_data  (write_data),
-    .write_ready (write_ready),
-    .write_level (write_level),
-    .read_clk    (read_clk),
-    .read_rst    (read_rst),
-    .read_valid  (read_valid),
-    .read_data   (read_data),
-    .read_ready  (read_ready),
-    .read_level  (read_level)
+    .write_clk      (write_clk),
+    .write_rst      (write_rst),
+    .write_valid    (write_valid),
+    .write_data     (write_data),
+    .write_ready    (write_ready),
+    .write_level    (write_level),
+    .write_commit   (1'b0),
+    .write_rollback (1'b0),
+    .read_clk       (read_clk),
+    .read_rst       (read_rst),
+    .read_valid     (read_valid),
+    .read_data      (read_data),
+    .read_ready     (read_ready),
+    .read_level     (read_level)
   );
 
   // Words carry a 4-bit epoch, advanced at every reset release, and a
