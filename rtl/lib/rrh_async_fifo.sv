@@ -132,28 +132,29 @@ module rrh_async_fifo #(
     // change by one step per write clock only, or the read side can sample
     // a code that was never written. Words become readable at the write
     // clock's rate after the commit.
-    logic [ADDR_W:0] commit_pointer, commit_gray, commit_gray_next, published, published_gray;
-    logic [ADDR_W:0] written;
+    logic [ADDR_W:0] pointer_after, commit_pointer, commit_gray, published, published_gray;
 
-    assign written  = write_enable ? write_pointer + 1'b1 : write_pointer;
     assign rollback = write_rollback;
 
     always_ff @(posedge write_clk or posedge write_hold) begin
       if (write_hold) begin
-        commit_pointer   <= '0;
-        commit_gray      <= '0;
-        commit_gray_next <= to_gray((ADDR_W + 1)'(1));
-        published  <= '0;
-        published_gray     <= '0;
+        pointer_after  <= (ADDR_W + 1)'(1);
+        commit_pointer <= '0;
+        commit_gray    <= '0;
+        published      <= '0;
+        published_gray <= '0;
       end else begin
+        if (rollback)          pointer_after <= commit_pointer + 1'b1;
+        else if (write_enable) pointer_after <= pointer_after + 1'b1;
+
         if (write_commit && !rollback) begin
-          commit_pointer   <= written;
-          commit_gray      <= to_gray(written);
-          commit_gray_next <= to_gray(written + 1'b1);
+          commit_pointer <= write_enable ? pointer_after : write_pointer;
+          commit_gray    <= write_enable ? fill_gray_next : fill_gray;
         end
+
         if (published != commit_pointer) begin
-          published <= published + 1'b1;
-          published_gray    <= to_gray(published + 1'b1);
+          published      <= published + 1'b1;
+          published_gray <= to_gray(published + 1'b1);
         end
       end
     end
@@ -161,7 +162,7 @@ module rrh_async_fifo #(
     assign write_gray         = published_gray;
     assign rollback_pointer   = commit_pointer;
     assign rollback_gray      = commit_gray;
-    assign rollback_gray_next = commit_gray_next;
+    assign rollback_gray_next = to_gray(commit_pointer + 1'b1);
 
   end
 
