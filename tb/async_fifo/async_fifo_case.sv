@@ -12,7 +12,8 @@ module async_fifo_case #(
   parameter int unsigned WIDTH     = 24,
   parameter int unsigned DEPTH     = 16,
   parameter bit          BLOCK_RAM = 1'b0,
-  parameter int unsigned CYCLES    = 3000    // slower-clock cycles of traffic per clock setting
+  parameter int unsigned CYCLES    = 3000,   // slower-clock cycles of traffic per clock setting
+  parameter bit          PULSES    = 1'b0    // drive random commits and rollbacks, which must be ignored
 ) (
   output logic done
 );
@@ -36,7 +37,7 @@ module async_fifo_case #(
   tb_lib_clock u_read_clock  (.period(read_period),  .run(read_run),  .clk(read_clk));
 
   // Unit under test
-  logic     write_rst, write_valid, write_ready;
+  logic     write_rst, write_valid, write_ready, write_commit, write_rollback;
   word_t    write_data;
   pointer_t write_level;
   logic     read_rst, read_valid, read_ready;
@@ -50,8 +51,8 @@ module async_fifo_case #(
     .write_data     (write_data),
     .write_ready    (write_ready),
     .write_level    (write_level),
-    .write_commit   (1'b0),
-    .write_rollback (1'b0),
+    .write_commit   (write_commit),
+    .write_rollback (write_rollback),
     .read_clk       (read_clk),
     .read_rst       (read_rst),
     .read_valid     (read_valid),
@@ -190,6 +191,10 @@ module async_fifo_case #(
     end
     write_valid     <= write_force || $urandom_range(99) < write_duty;
     write_data      <= word(write_epoch, write_count);
+    if (PULSES) begin
+      write_commit   <= $urandom_range(9) == 0;
+      write_rollback <= $urandom_range(9) == 0;
+    end
     read_edges_seen  = read_edges;
   end
 
@@ -356,6 +361,8 @@ module async_fifo_case #(
     done           = 1'b0;
     write_valid    = 1'b0;
     write_data     = '0;
+    write_commit   = 1'b0;
+    write_rollback = 1'b0;
     read_ready     = 1'b0;
     write_period   = 8.0;
     read_period    = 8.0;

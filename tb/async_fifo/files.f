@@ -5,4 +5,5 @@ rtl/lib/rrh_sync.sv
 rtl/lib/rrh_dual_ram.sv
 rtl/lib/rrh_async_fifo.sv
 tb/async_fifo/async_fifo_case.sv
+tb/async_fifo/async_fifo_commit_case.sv
 tb/async_fifo/tb_async_fifo.sv
