@@ -259,6 +259,8 @@ module tb_top
     names.push_back("phy_reset_after_response");
     names.push_back("rx_delay_load_streaming");
     names.push_back("rx_delay_load_timed");
+    names.push_back("rx_delay_load_burst");
+    names.push_back("rx_delay_load_burst_seven");
   endfunction
 
   function automatic bit bench_made(string name);
@@ -1038,6 +1040,7 @@ module tb_top
         uplink_headers = 1'b1;
       end
       "rx_delay_load_streaming", "rx_delay_load_timed": setup_delay_loads();
+      "rx_delay_load_burst", "rx_delay_load_burst_seven": setup_delay_burst();
       default: ;
     endcase
   endfunction
@@ -1084,6 +1087,7 @@ module tb_top
       "phy_reset_after_response": test_phy_reset_after_response();
       "rx_delay_load_streaming":  test_delay_loads(1'b0);
       "rx_delay_load_timed":      test_delay_loads(1'b1);
+      "rx_delay_load_burst", "rx_delay_load_burst_seven": test_delay_burst();
       "snapshot_stream":          test_snapshot_stream();
       "snapshot_sdram_reset":     test_snapshot_sdram_reset();
       "snapshot_clock_stop":      test_snapshot_clock_stop();
@@ -3055,6 +3059,10 @@ module tb_top
       "gap_frame_max":            check_gap_frames();
       "slip_opposite_sides":      check_slips();
       "rx_delay_load_streaming", "rx_delay_load_timed": check_delay_loads();
+      "rx_delay_load_burst", "rx_delay_load_burst_seven": begin
+        check_delay_loads();
+        check_burst();
+      end
       "snapshot_stream", "snapshot_sdram_reset", "snapshot_clock_stop": begin
         int uplinks, responses, snapshots;
 

@@ -33,7 +33,7 @@
     longint open;     // stamp at which its first sample crossed the port
     longint close;    // stamp at which the next frame opens
     int     delay;
-    bit     after_drop;
+    int     drops;    // short frames dropped since the frame before it
   } delay_frame_t;
 
   delay_load_t  delay_loads [$];
@@ -84,6 +84,28 @@
     note($sformatf("delay: RX_DELAY %0d loaded at time %0d", delay, done));
   endfunction
 
+  // Fix the receive settings of all four channels, then start both uplinks
+  task automatic start_delay_uplinks();
+    entry_t list [$];
+    int     request;
+
+    for (int c = 0; c < 4; c++) list.push_back(write_of(R_RX_MANUAL_GAIN + 16'(c) * 16'h0100, 32'(DELAY_INDEX)));
+    for (int c = 0; c < 4; c++) list.push_back(write_of(R_RX_CTRL + 16'(c) * 16'h0100, FIXED_RX_CTRL));
+    list.push_back(write_of(R_LOAD_CMD, 32'h1));
+    ask(request, 1, number(), list, 20600.0, ANSWER_DUE, "fixed receive settings, boundary load");
+    expect_reply(request, 8'h00, list.size());
+
+    list.delete();
+    list.push_back(read_of(R_LOAD_DONE_TIME));
+    list.push_back(read_of(R_LOAD_STATUS));
+    list.push_back(write_of(R_STREAM, 32'h3));
+    ask(request, 1, number(), list, 20800.0, ANSWER_DUE, "settings load time and STREAM of both ports");
+    expect_reply(request, 8'h00, list.size());
+    expect_entry(request, 1, 8'd0, 32'h0);
+    if (answered(request)) delay_settings = longint'(reply_entry(request, 0).data);
+    note($sformatf("delay: receive settings loaded at time %0d", delay_settings));
+  endtask
+
   task automatic test_delay_loads(bit timed);
     entry_t      list [$];
     delay_step_t plan [$];
@@ -100,23 +122,7 @@
     else plan = '{'{198, -1}, '{200, -1}, '{438, -1}, '{198, -1}, '{286, -1}, '{46, -1}, '{271, -1}, '{438, -1},
                   '{10, -1}, '{102, -1}, '{50, -1}, '{173, -1}, '{271, -1}};
 
-    // Fix the receive settings of all four channels before the uplinks start
-    for (int c = 0; c < 4; c++) list.push_back(write_of(R_RX_MANUAL_GAIN + 16'(c) * 16'h0100, 32'(DELAY_INDEX)));
-    for (int c = 0; c < 4; c++) list.push_back(write_of(R_RX_CTRL + 16'(c) * 16'h0100, FIXED_RX_CTRL));
-    list.push_back(write_of(R_LOAD_CMD, 32'h1));
-    ask(request, 1, number(), list, 20600.0, ANSWER_DUE, "fixed receive settings, boundary load");
-    expect_reply(request, 8'h00, list.size());
-
-    // Start both uplinks
-    list.delete();
-    list.push_back(read_of(R_LOAD_DONE_TIME));
-    list.push_back(read_of(R_LOAD_STATUS));
-    list.push_back(write_of(R_STREAM, 32'h3));
-    ask(request, 1, number(), list, 20800.0, ANSWER_DUE, "settings load time and STREAM of both ports");
-    expect_reply(request, 8'h00, list.size());
-    expect_entry(request, 1, 8'd0, 32'h0);
-    if (answered(request)) delay_settings = longint'(reply_entry(request, 0).data);
-    note($sformatf("delay: receive settings loaded at time %0d", delay_settings));
+    start_delay_uplinks();
 
     // Load each RX_DELAY in turn, reading where the one before landed
     delay     = 0;
@@ -174,15 +180,15 @@
   // A frame cut short by the next opening is dropped, and one that runs long is sent with its first 240 samples.
   function automatic void delay_model(longint first, longint last);
     longint open;
-    int     open_delay, delay, from, next;
-    bit     dropped, changed;
+    int     open_delay, delay, from, next, dropped;
+    bit     changed;
 
     open       = -1;
     open_delay = 0;
     delay      = 0;
     from       = 0;
     next       = 0;
-    dropped    = 1'b0;
+    dropped    = 0;
     changed    = 1'b0;
     for (longint c = first; c <= last + 2 * FRAME_STAMPS; c++) begin
       while (next < delay_loads.size() && c >= delay_loads[next].done - TAKE_AHEAD) begin
@@ -205,12 +211,12 @@
       changed = 1'b0;
 
       if (open >= 0 && c - open < FRAME_STAMPS) begin
-        dropped = 1'b1;
+        dropped++;
         delay_drops++;
       end else if (open >= 0 && open <= last) begin
         delay_frames.push_back('{time_field: open - open_delay, open: open, close: c, delay: open_delay,
-                                 after_drop: dropped});
-        dropped = 1'b0;
+                                 drops: dropped});
+        dropped = 0;
       end
       open       = c;
       open_delay = delay;
@@ -341,12 +347,13 @@
           && (seen.gain0 != DELAY_CODE || seen.gain1 != DELAY_CODE)))
         fail($sformatf("delay: port %0d uplink %0d has flags %0h and gain codes %0d and %0d%s, expected valid channels and %0d", port, frame.time_field, seen.flags, seen.gain0, seen.gain1, seen.good ? "" : " and a bad layout", DELAY_CODE));
 
-      // Sequence numbers go up by one, or by two over a dropped frame
+      // Sequence numbers go up by one, and by one more for each dropped frame
       if (previous >= 0) begin
         void'(delay_seen(port, previous, prior));
-        if (!(seen.seq_number == prior.seq_number + 1 || (frame.after_drop && seen.seq_number == prior.seq_number + 2)))
-          fail($sformatf("delay: port %0d uplink %0d has sequence number %0d after %0d in uplink %0d", port,
-                         frame.time_field, seen.seq_number, prior.seq_number, previous));
+        if (seen.seq_number != prior.seq_number + 1 + frame.drops)
+          fail($sformatf("delay: port %0d uplink %0d has sequence number %0d after %0d in uplink %0d, expected %0d", port,
+                         frame.time_field, seen.seq_number, prior.seq_number, previous,
+                         prior.seq_number + 1 + frame.drops));
         if (seen.start_ps <= prior.start_ps)
           fail($sformatf("delay: port %0d sent uplink %0d before uplink %0d", port, frame.time_field, previous));
       end
@@ -443,5 +450,284 @@
       dropped = int'(reply_entry(delay_counts, 3 + 2 * p).data);
       if (dropped > delay_drops || built - dropped < low || built - dropped > high + delay_drops)
         fail($sformatf("delay: port %0d counts %0d frames built and %0d dropped, expected %0d to %0d sent and at most the %0d short frames dropped", p, built, dropped, low, high, delay_drops));
+    end
+  endfunction
+
+  // Burst of timed loads in one request
+  localparam logic [15:0] R_TIME_CMD = 16'h0101, R_TIME_SECONDS = 16'h0102, R_TIME_CYCLES = 16'h0103;
+  localparam longint BURST_FRAME = 15120;     // header time of the frame in progress at the first load
+  localparam longint FRAME_START = 42;        // a frame starts at the AGC 42 + R stamps after its header time
+  localparam int     BURST_SETUP = 3;         // entries ahead of the first load
+  localparam int     BURST_GROUP = 6;         // entries per load
+  localparam int     BURST_WATCH = 12;        // frame periods from the last load to the last counter read
+
+  // The capture after the first command comes 53.75 stamps after the request's last byte, plus 37 / 12 stamps for
+  // each entry of the request, because a request starts only once all its entries have been checked.
+  localparam real    BURST_RUN   = 53.75;
+  localparam real    BURST_SCAN  = 37.0 / 12.0;
+
+  // Place each capture 3 stamps after its LOAD_TIME. A capture follows its LOAD_CMD by about 5 stamps, so 1.5 to
+  // 4.5 stamps keep every command ahead of its load and every load ahead of the next RX_DELAY write.
+  localparam real    BURST_MARGIN = 3.0;
+
+  typedef struct {
+    int delay;
+    int after;        // LOAD_TIME less the frame start at RX_DELAY 0
+  } burst_step_t;
+
+  burst_step_t burst_plan [$];
+  longint      burst_start;      // frame start at RX_DELAY 0 that the burst begins in
+  real         burst_send_ps;
+  int          burst_request = -1;
+  int          burst_counts [3] = '{-1, -1, -1};
+
+  function automatic longint burst_time(int k);
+    return burst_start + longint'(burst_plan[k].after);
+  endfunction
+
+  // Loads about 37 stamps apart, each moving the next frame start to 8 to 27 stamps after it
+  function automatic void setup_delay_burst();
+    real wire_ps;
+    int  entries;
+
+    setup_delay_loads();
+    if (test_name == "rx_delay_load_burst_seven")
+      burst_plan = '{'{11, 2}, '{59, 39}, '{88, 75}, '{138, 112}, '{156, 148}, '{207, 185}, '{232, 221}};
+    else
+      burst_plan = '{'{17, 3}, '{57, 40}, '{89, 76}, '{137, 113}, '{176, 149}};
+    burst_start = BURST_FRAME + FRAME_START;
+
+    // Time the request by the capture after its first command
+    entries       = BURST_SETUP + BURST_GROUP * burst_plan.size();
+    wire_ps       = real'(8 + 14 + 24 + 8 * entries + 4) * 8000.0;
+    burst_send_ps = slot_ps(2.0 * (real'(burst_time(0)) + BURST_MARGIN - BURST_RUN - BURST_SCAN * real'(entries)))
+                    - wire_ps;
+
+    // Port 0 carries a downlink frame in all but 55 stamps of each frame period, so the frame that would hold
+    // the request back follows it instead. It still arrives about 100 stamps ahead of its first stamp.
+    foreach (sends[0][n]) begin
+      if (!sends[0][n].is_raw && sends[0][n].send_ps > burst_send_ps - 12.5e6
+          && sends[0][n].send_ps < burst_send_ps + wire_ps + 1.0e5) begin
+        note($sformatf("burst: downlink %0d on port 0 moves from %0.3f to %0.3f us, behind the burst request",
+                       sends[0][n].stamp, sends[0][n].send_ps / 1.0e6, (burst_send_ps + wire_ps + 1.0e5) / 1.0e6));
+        sends[0][n].send_ps = burst_send_ps + wire_ps + 1.0e5;
+      end
+    end
+  endfunction
+
+  // Read the last load and the frame counters of both ports
+  task automatic burst_counters(int slot_index, real slot, string label);
+    entry_t list [$];
+    int     request;
+
+    list.push_back(read_of(R_LOAD_DONE_TIME));
+    list.push_back(read_of(R_LOAD_STATUS));
+    list.push_back(read_of(R_UL_FRAMES));
+    list.push_back(read_of(R_UL_DROPPED));
+    list.push_back(read_of(R_UL_FRAMES | PORT_B));
+    list.push_back(read_of(R_UL_DROPPED | PORT_B));
+    ask(request, 1, number(), list, slot, ANSWER_DUE, label);
+    expect_reply(request, 8'h00, list.size());
+    expect_entry(request, 1, 8'd0, 32'h0);
+    burst_counts[slot_index] = request;
+    if (answered(request))
+      note($sformatf("burst: %s: LOAD_DONE_TIME %0d, UL_FRAMES %0d and %0d, UL_DROPPED %0d and %0d", label,
+                     reply_entry(request, 0).data, reply_entry(request, 2).data, reply_entry(request, 4).data,
+                     reply_entry(request, 3).data, reply_entry(request, 5).data));
+  endtask
+
+  task automatic test_delay_burst();
+    entry_t list [$];
+    longint last_time;
+
+    last_time = burst_time(burst_plan.size() - 1);
+    start_delay_uplinks();
+    burst_counters(0, 2.0 * real'(BURST_FRAME - 4 * FRAME_STAMPS), "counters before the burst");
+    expect_entry(burst_counts[0], 0, 8'd0, 32'(delay_settings));
+
+    // One request: a master time capture, then for each load its writes, a capture and a read of SCRATCH
+    list.push_back(write_of(R_TIME_CMD, 32'h1));
+    list.push_back(read_of(R_TIME_SECONDS));
+    list.push_back(read_of(R_TIME_CYCLES));
+    foreach (burst_plan[k]) begin
+      list.push_back(write_of(R_RX_DELAY, 32'(burst_plan[k].delay)));
+      list.push_back(write_of(R_LOAD_TIME, 32'(burst_time(k))));
+      list.push_back(write_of(R_LOAD_CMD, 32'h2));
+      list.push_back(write_of(R_TIME_CMD, 32'h1));
+      list.push_back(read_of(R_TIME_CYCLES));
+      list.push_back(read_of(R_SCRATCH));
+    end
+    note($sformatf("burst: %0d timed loads from time %0d to %0d in one request of %0d entries, sent at %0.3f us",
+                   burst_plan.size(), burst_time(0), last_time, list.size(), burst_send_ps / 1.0e6));
+    foreach (burst_plan[k])
+      note($sformatf("burst: RX_DELAY %0d at LOAD_TIME %0d, %0d after the frame start at %0d", burst_plan[k].delay,
+                     burst_time(k), burst_plan[k].after, burst_start));
+    ask(burst_request, 1, number(), list, slot_of(burst_send_ps), ANSWER_DUE, "burst of timed RX_DELAY loads");
+    expect_reply(burst_request, 8'h00, list.size());
+    foreach (list[n]) expect_entry(burst_request, n, 8'd0, list[n].data, list[n].operation == OP_WRITE ? '1 : '0);
+    foreach (burst_plan[k]) delay_loads.push_back('{done: burst_time(k), delay: burst_plan[k].delay});
+
+    // Read the counters again soon after the burst and after the watch
+    burst_counters(1, 2.0 * real'(last_time + 3 * FRAME_STAMPS), "counters after the burst");
+    burst_counters(2, 2.0 * real'(last_time + BURST_WATCH * FRAME_STAMPS), "counters at the end");
+    expect_entry(burst_counts[1], 0, 8'd0, 32'(last_time));
+    expect_entry(burst_counts[2], 0, 8'd0, 32'(last_time));
+    delay_counts = burst_counts[2];
+  endtask
+
+  // Master time of a capture in the burst response, in 30.72 Msps samples
+  function automatic longint burst_sample(int entry, longint seconds);
+    return seconds * 30_720_000 + longint'(reply_entry(burst_request, entry).data) * 96 / 125;
+  endfunction
+
+  // Uplink frames that start on a port's wire in a span, with the header time of the last good one
+  function automatic int uplink_starts(int port, real from_ps, real to_ps, output longint time_field);
+    int count;
+
+    count      = 0;
+    time_field = -1;
+    if (port == 0) begin
+      foreach (u_phy_0.tx_log[n])
+        if (u_phy_0.tx_log[n].type_code == 1 && u_phy_0.tx_log[n].start_ps >= from_ps
+            && u_phy_0.tx_log[n].start_ps < to_ps) count++;
+      foreach (u_phy_0.ul_seen[t])
+        if (u_phy_0.ul_seen[t].start_ps >= from_ps && u_phy_0.ul_seen[t].start_ps < to_ps) time_field = t;
+    end else begin
+      foreach (u_phy_1.tx_log[n])
+        if (u_phy_1.tx_log[n].type_code == 1 && u_phy_1.tx_log[n].start_ps >= from_ps
+            && u_phy_1.tx_log[n].start_ps < to_ps) count++;
+      foreach (u_phy_1.ul_seen[t])
+        if (u_phy_1.ul_seen[t].start_ps >= from_ps && u_phy_1.ul_seen[t].start_ps < to_ps) time_field = t;
+    end
+    return count;
+  endfunction
+
+  // Each load must land after its own writes and before the next RX_DELAY write
+  function automatic void check_burst_landing();
+    longint seconds, started, done, wanted;
+
+    if (!answered(burst_request)) begin
+      fail("burst: no response to the burst request, so the load times are unknown");
+      return;
+    end
+    seconds = longint'(reply_entry(burst_request, 1).data);
+    started = burst_sample(2, seconds);
+    note($sformatf("burst: the request is on the wire from %0.3f to %0.3f us (time %0.1f to %0.1f) and starts after master time %0.1f", request_start_ps[burst_request] / 1.0e6, request_end_ps[burst_request] / 1.0e6,
+                   slot_of(request_start_ps[burst_request]) / 2.0, slot_of(request_end_ps[burst_request]) / 2.0,
+                   real'(started) / 2.0));
+    foreach (burst_plan[k]) begin
+      wanted = 2 * burst_time(k);
+      done    = burst_sample(BURST_SETUP + BURST_GROUP * k + 4, seconds);
+      if (done < started) done += 30_720_000;
+      note($sformatf("burst: load %0d (RX_DELAY %0d at time %0d): its writes start after master time %0.1f and its command is done by %0.1f", k, burst_plan[k].delay, burst_time(k), real'(started) / 2.0, real'(done) / 2.0));
+      if (started >= wanted)
+        fail($sformatf("burst: the writes of load %0d start after master time %0.1f, not ahead of its LOAD_TIME %0d",
+                       k, real'(started) / 2.0, burst_time(k)));
+      if (done <= wanted)
+        fail($sformatf("burst: load %0d at time %0d has not landed by master time %0.1f, captured before the next RX_DELAY write", k, burst_time(k), real'(done) / 2.0));
+      started = done;
+    end
+  endfunction
+
+  // From the first boundary after the last load, one uplink frame on each port in every frame period
+  function automatic void check_burst_cadence();
+    longint open_new, time_field, first_time;
+    real    prior_ps, from_ps, to_ps;
+    int     count, periods, empty, doubled, wrong, found;
+    string  first_bad;
+    ul_seen_t seen;
+
+    found = -1;
+    foreach (delay_frames[k])
+      if (delay_frames[k].time_field == BURST_FRAME && delay_frames[k].delay == burst_plan[burst_plan.size() - 1].delay)
+        found = k;
+    if (found < 0 || delay_frames[found].drops != burst_plan.size()) begin
+      fail($sformatf("burst: the plan does not end one short frame per load before uplink %0d", BURST_FRAME));
+      return;
+    end
+    open_new = delay_frames[found].open;
+
+    for (int p = 0; p < 2; p++) begin
+      // First frame after the enable
+      first_time = p == 0 ? u_phy_0.first_time : u_phy_1.first_time;
+      if (delay_seen(p, first_time, seen) && seen.seq_number != 0)
+        fail($sformatf("burst: port %0d starts with uplink %0d, sequence number %0d, expected 0", p, first_time,
+                       seen.seq_number));
+
+      // No uplink frame between the one before the burst and the first period on the new boundary
+      if (!delay_seen(p, BURST_FRAME - FRAME_STAMPS, seen)) begin
+        fail($sformatf("burst: port %0d did not send uplink %0d, the frame before the burst", p,
+                       BURST_FRAME - FRAME_STAMPS));
+        continue;
+      end
+      prior_ps = seen.start_ps;
+      from_ps   = slot_ps(2.0 * real'(open_new + FRAME_STAMPS));
+      count     = uplink_starts(p, prior_ps + 1.0, from_ps, time_field);
+      if (count != 0)
+        fail($sformatf("burst: port %0d sent %0d uplink frames between uplink %0d at %0.3f us and the first period on the new boundary at %0.3f us", p, count, BURST_FRAME - FRAME_STAMPS, prior_ps / 1.0e6,
+                       from_ps / 1.0e6));
+
+      // One frame in every period that ends before the run does, with the next time
+      periods = 0;
+      empty   = 0;
+      doubled = 0;
+      wrong   = 0;
+      for (int k = 1; slot_ps(2.0 * real'(open_new + (k + 1) * FRAME_STAMPS)) <= end_ps; k++) begin
+        from_ps = slot_ps(2.0 * real'(open_new + k * FRAME_STAMPS));
+        to_ps   = slot_ps(2.0 * real'(open_new + (k + 1) * FRAME_STAMPS));
+        count   = uplink_starts(p, from_ps, to_ps, time_field);
+        periods++;
+        if (count == 1 && time_field == BURST_FRAME + (k - 1) * FRAME_STAMPS) continue;
+        if (count == 0) empty++;
+        else if (count > 1) doubled++;
+        else wrong++;
+        if (empty + doubled + wrong == 1)
+          first_bad = $sformatf("%0d uplink frames from %0.3f us%s, expected uplink %0d", count, from_ps / 1.0e6,
+                                time_field >= 0 ? $sformatf(", the good one uplink %0d", time_field) : "",
+                                BURST_FRAME + (k - 1) * FRAME_STAMPS);
+      end
+      if (periods < 10)
+        fail($sformatf("burst: port %0d, the run covers only %0d frame periods after the last load", p, periods));
+      if (empty + doubled + wrong != 0)
+        fail($sformatf("burst: port %0d, %0d of %0d frame periods after the last load hold no uplink frame, %0d more than one and %0d one that is not the next good frame (the first period with %s)", p, empty, periods, doubled, wrong, first_bad));
+      else
+        note($sformatf("burst: port %0d sent one uplink frame with the next time in each of the %0d frame periods from %0.3f us", p, periods, slot_ps(2.0 * real'(open_new + FRAME_STAMPS)) / 1.0e6));
+    end
+  endfunction
+
+  // Every frame opened is counted as built, and exactly the short frames as dropped
+  function automatic void check_burst_counts(int request, int drops, string when);
+    real low_ps, high_ps;
+    int  low, high, built, dropped;
+    longint time_field;
+
+    if (!answered(request)) return;
+    low_ps  = request_start_ps[request] - 2.0 * FRAME_GRID * sample_ps;
+    high_ps = reply_ps[request];
+    for (int p = 0; p < 2; p++) begin
+      low     = uplink_starts(p, 0.0, low_ps, time_field);
+      high    = uplink_starts(p, 0.0, high_ps, time_field) + 1;
+      built   = int'(reply_entry(request, 2 + 2 * p).data);
+      dropped = int'(reply_entry(request, 3 + 2 * p).data);
+      if (dropped != drops || built - dropped < low || built - dropped > high)
+        fail($sformatf("burst: port %0d %s counts %0d frames built and %0d dropped, expected %0d to %0d sent and %0d dropped", p, when, built, dropped, low, high, drops));
+    end
+  endfunction
+
+  function automatic void check_burst();
+    real periods;
+
+    check_burst_landing();
+    check_burst_cadence();
+    check_burst_counts(burst_counts[0], 0, "before the burst");
+    check_burst_counts(burst_counts[1], burst_plan.size(), "after the burst");
+    check_burst_counts(burst_counts[2], burst_plan.size(), "at the end");
+    if (answered(burst_counts[1]) && answered(burst_counts[2])) begin
+      periods = (request_start_ps[burst_counts[2]] - request_start_ps[burst_counts[1]]) / (FRAME_GRID * sample_ps);
+      for (int p = 0; p < 2; p++)
+        note($sformatf("burst: port %0d, UL_FRAMES up by %0d and UL_DROPPED by %0d in the %0.1f frame periods between the reads after the burst and at the end", p,
+                       reply_entry(burst_counts[2], 2 + 2 * p).data - reply_entry(burst_counts[1], 2 + 2 * p).data,
+                       reply_entry(burst_counts[2], 3 + 2 * p).data - reply_entry(burst_counts[1], 3 + 2 * p).data,
+                       periods));
     end
   endfunction
