@@ -1126,7 +1126,7 @@ Resources
 =========
 
 The table gives the resources of each unit in the whole image, from
-synthesis of commit 333f6e6 with ``make resources``, counted by instance path
+synthesis of commit ffb5264 with ``make resources``, counted by instance path
 in the flattened netlist (scripts/synth_units.py). A CCU2C counts as two LUT4
 and a TRELLIS_DPR16X4 as four, as nextpnr packs them. Fold 3 is the grade 7
 image, synthesized for its counts. The estimates are those of the
@@ -1152,112 +1152,112 @@ has no row of its own.
    * - Sample port
      - 2
      - 1,200
-     - 3,017
-     - 1,786
+     - 3,011
+     - 1,788
      - 0
      - 0
      - 0
      - 0
-     - 2,847
+     - 3,018
      - 0
    * - Receive chain
      - 4
      - 11,200
-     - 19,324
-     - 14,421
+     - 19,319
+     - 14,412
      - 8
      - 8
      - 40
      - 32
-     - 20,567
+     - 20,590
      - 40
    * - Transmit chain
      - 4
      - 10,000
-     - 10,510
-     - 10,254
+     - 10,536
+     - 10,263
      - 8
      - 8
      - 36
      - 32
-     - 11,850
+     - 11,701
      - 44
    * - CFR
      - 4
      - 12,000
-     - 13,803
+     - 13,788
      - 10,980
      - 16
      - 16
      - 24
      - 24
-     - 15,082
+     - 15,096
      - 32
    * - Fronthaul port
      - 2
      - 6,000
-     - 7,057
-     - 6,625
+     - 7,288
+     - 6,734
      - 68
      - 71
      - 0
      - 0
-     - 7,048
+     - 7,315
      - 0
    * - Snapshot engine, SDRAM controller
      - 1
      - 2,500
-     - 1,884
-     - 1,435
+     - 1,868
+     - 1,425
      - 6
      - 4
      - 0
      - 0
-     - 1,875
+     - 1,904
      - 0
    * - Time base
      - 1
      - 1,200
-     - 2,109
-     - 1,233
+     - 2,842
+     - 1,588
      - 0
      - 0
      - 2
      - 0
-     - 2,880
+     - 2,832
      - 0
    * - Control unit
      - 1
      - 2,000
-     - 770
-     - 670
+     - 877
+     - 710
      - 4
      - 1
      - 0
      - 0
-     - 1,258
+     - 770
      - 0
    * - Top level (resets, bridges, register bus, I/O)
      - 1
      - -
-     - 4,436
-     - 5,068
+     - 3,556
+     - 4,676
      - -
      - 0
      - -
      - 0
-     - 3,163
+     - 3,647
      - 0
    * - Total
      - -
      - 46,100
-     - 62,910
-     - 52,472
+     - 63,085
+     - 52,576
      - 110
      - 108
      - 102
      - 88
-     - 66,570
+     - 66,873
      - 116
    * - LFE5U-85F
      - -
@@ -1271,7 +1271,7 @@ has no row of its own.
      - 83,640
      - 156
 
-The image uses 62,910 LUT4 at fold 4 and 66,570 at fold 3, 36 % and 44 % over
+The image uses 63,085 LUT4 at fold 4 and 66,873 at fold 3, 37 % and 45 % over
 the estimate of 46,100, and it fits the device at both folds (75 % and 80 %
 of the LUT4). The largest overruns are the receive chain, whose halfband
 adder trees are registered at every level, and the top level. The
