@@ -185,6 +185,14 @@ module tb_top
     end
   end
 
+  // The DATA_CLK cycle whose rising edge ends each trx reset: 0 a first-channel cycle, 1 a second-channel cycle
+  int trx_release_cycle [2][$];
+
+  always @(negedge domain_resets[D_TRX_A]) if (time_ready && domain_resets[D_TRX_A] === 1'b0)
+    trx_release_cycle[0].push_back(u_trx_a.rise_cycle);
+  always @(negedge domain_resets[D_TRX_B]) if (time_ready && domain_resets[D_TRX_B] === 1'b0)
+    trx_release_cycle[1].push_back(u_trx_b.rise_cycle);
+
   // Edges of the port 0 PHY reset pin
   real phy_low_ps [$];
   real phy_high_ps [$];
@@ -261,6 +269,8 @@ module tb_top
     names.push_back("rx_delay_load_timed");
     names.push_back("rx_delay_load_burst");
     names.push_back("rx_delay_load_burst_seven");
+    names.push_back("reset_trx_release_phase");
+    names.push_back("reset_trx_hold_uplink");
   endfunction
 
   function automatic bit bench_made(string name);
@@ -526,6 +536,9 @@ module tb_top
   localparam longint SAME_FROM   = 12960;  // settings_while_streaming: downlink stamps with the same samples on every channel
   localparam longint SLIP_PPB    = 27000;  // slip_opposite_sides: both DATA_CLKs fast, the midpoint walks 0.7 sample by slot 26000
   localparam longint STOP_AFTER  = 24851;  // clock_stop_150ns: port samples before DATA_CLK A stops, at slot 25000.6
+  localparam int     RELEASE_HOLDS = 4;        // reset_trx_release_phase: holds of both ports
+  localparam real    RELEASE_FIRST = 25700.0;  // reset_trx_release_phase: slot of the first hold, downlink playing
+  localparam real    RELEASE_EVERY = 2000.0;   // reset_trx_release_phase: slots between holds, restart included
   localparam int     MANUAL_CODE = 4096;   // gain code of index 24
   localparam longint SEND_AHEAD  = 300;    // stamps between a downlink frame's send time and its first stamp
   localparam real    MARGIN_PS   = 0.3e6;  // uncertainty of a request's arrival against the ctl reset
@@ -1035,6 +1048,18 @@ module tb_top
         clip(1, 29000.0);
         next_number = 2;
       end
+      "reset_trx_release_phase", "reset_trx_hold_uplink": begin
+        clip(0, RELEASE_FIRST);
+        clip(1, RELEASE_FIRST);
+        next_number = 2;
+        end_ps      = slot_ps(RELEASE_FIRST + RELEASE_EVERY * RELEASE_HOLDS + 1500.0);
+
+        // The phase test checks the uplink frames' headers and sequence only, the other test their samples too
+        if (test_name == "reset_trx_release_phase") begin
+          uplink_follow  = 1'b0;
+          uplink_headers = 1'b1;
+        end
+      end
       "phy_reset_after_response": begin
         for (int p = 0; p < 2; p++) uplink_last[p] = 0;
         uplink_headers = 1'b1;
@@ -1078,6 +1103,7 @@ module tb_top
       "gap_frame_max":            test_gap_frame_max();
       "slip_opposite_sides":      test_slip_opposite_sides();
       "slot_reset_step_edge":     test_slot_reset_step_edge();
+      "reset_trx_release_phase", "reset_trx_hold_uplink": test_trx_release_phase();
       "clock_stop_150ns":         test_clock_stop_150ns();
       "agc_frame_gain":           test_agc_frame_gain(0);
       "agc_frame_gain_delay":     test_agc_frame_gain(AGC_DELAY);
@@ -2622,6 +2648,72 @@ module tb_top
         note($sformatf("port A after reset %0d: lead %0d, phase register %02h", k + 1,
                        $signed(reply_entry(request, 0).data[7:0]), reply_entry(request, 1).data));
     end
+  endtask
+
+  // reset_trx_release_phase: both ports held and released four times while the downlink streams. The pins
+  // follow the reset rules throughout, so every data word from each hold to the restart must be low, and every
+  // uplink frame must come with its time and sequence number. reset_trx_hold_uplink makes the same holds and
+  // also holds the uplink samples to the reset rules (the steady frame from the second frame after a restart).
+  // A hold counts when the port's downlink had a second-channel sample in each of the four slots before it, so
+  // that the second channel's launch register was not already low. Its release counts for the DATA_CLK cycle on
+  // whose rising edge the port's reset ends. The two ports' DATA_CLKs keep different phases to the control path,
+  // so the four holds end resets on both kinds of cycle, and the test fails unless each kind ends a counted hold
+  // on one port or the other.
+  task automatic test_trx_release_phase();
+    entry_t      list [$];
+    int          request, had [2], cycle, counted [2];
+    bit          playing;
+    logic [31:0] both;
+    real         limit;
+    string       names [2], state;
+
+    both    = (32'(1) << D_TRX_A) | (32'(1) << D_TRX_B);
+    names   = '{"first-channel", "second-channel"};
+    counted = '{0, 0};
+    for (int k = 0; k < RELEASE_HOLDS; k++) begin
+      list.delete();
+      list.push_back(write_of(R_RESET_CTRL, both));
+      ask(request, 1, number(), list, RELEASE_FIRST + RELEASE_EVERY * k, ANSWER_DUE,
+          $sformatf("trx_a and trx_b hold %0d", k + 1));
+      expect_entry(request, 0, 8'd0, both);
+      for (int p = 0; p < 2; p++) had[p] = trx_release_cycle[p].size();
+
+      list.delete();
+      list.push_back(write_of(R_RESET_CTRL, 32'h0));
+      ask(request, 1, number(), list, RELEASE_FIRST + RELEASE_EVERY * k + 300.0, ANSWER_DUE,
+          $sformatf("trx_a and trx_b release %0d", k + 1));
+      expect_entry(request, 0, 8'd0, 32'h0);
+      limit = $realtime + 5.0e6;
+      while ((trx_release_cycle[0].size() == had[0] || trx_release_cycle[1].size() == had[1])
+             && $realtime < limit) #(100ns);
+
+      for (int p = 0; p < 2; p++) begin
+        longint first_missing;
+
+        if (reset_rise[D_TRX_A + p].size() == 0 || trx_release_cycle[p].size() != had[p] + 1) begin
+          fail($sformatf("reset_trx_release_phase: hold %0d of trx_%s: %0d resets seen, %0d releases seen after the release request, expected one",
+                         k + 1, p == 0 ? "a" : "b", reset_rise[D_TRX_A + p].size(), trx_release_cycle[p].size() - had[p]));
+          return;
+        end
+        first_missing = longint'($ceil(slot_of(reset_rise[D_TRX_A + p][$]) + lead_of(p) - 1.0));
+        playing       = 1'b1;
+        for (longint s = first_missing - 4; s < first_missing; s++) if (pins_at(p, s)[23:0] == '0) playing = 1'b0;
+        cycle = trx_release_cycle[p][had[p]];
+        if (playing) begin
+          counted[cycle]++;
+          state = "second channel playing";
+        end else begin
+          state = "second channel low, not counted";
+        end
+        note($sformatf("port %s: hold %0d from slot %0d, %s, ends on the rising edge of a %s cycle", p == 0 ? "A" : "B",
+                       k + 1, first_missing, state, names[cycle]));
+      end
+    end
+
+    for (int c = 0; c < 2; c++)
+      if (counted[c] == 0)
+        fail($sformatf("reset_trx_release_phase: no counted hold ended on the rising edge of a %s cycle, in %0d holds of each port",
+                       names[c], RELEASE_HOLDS));
   endtask
 
   // clock_stop_150ns: DATA_CLK A misses four port samples, the port is lost and comes back in its slot

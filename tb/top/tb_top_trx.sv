@@ -20,6 +20,7 @@ module tb_top_trx
 
   // Clock and receive data
   real    rise_ps [$];           // recent DATA_CLK rising edges
+  int     rise_cycle;            // 0 from the rising edge of a first-channel cycle, 1 from that of a second-channel cycle
   longint produced;              // port samples delivered since the clock first started
 
   // Complex tone on the first channel in place of the stimulus, off while its amplitude is 0
@@ -29,10 +30,11 @@ module tb_top_trx
   int     tone_period    = 32;   // port samples
 
   initial begin
-    data_clk = 1'b0;
-    rx_frame = 1'b0;
-    rx_d     = '0;
-    produced = 0;
+    data_clk   = 1'b0;
+    rx_frame   = 1'b0;
+    rx_d       = '0;
+    produced   = 0;
+    rise_cycle = 0;
     wait (time_ready);
     foreach (runs[PORT][r]) begin
       real period;
@@ -58,6 +60,7 @@ module tb_top_trx
           if (runs[PORT][r].jitter_ps > 0)
             edge_ps += longint'($urandom_range(2 * runs[PORT][r].jitter_ps)) - runs[PORT][r].jitter_ps;
           #(edge_ps - $time);
+          if (e % 2 == 0) rise_cycle = e / 2;
           data_clk = e % 2 == 0;
           if (e % 2 == 0) begin
             rise_ps.push_back(real'($time));
@@ -181,6 +184,7 @@ module tb_top_trx
   real         place_error [longint];    // every port sample at FB_CLK, for the tests' spans
   real         start_at [longint];
   bit          busy_at [longint];        // bus not all low at a sampling point
+  bit          data_at [longint];        // data lines not all low at a sampling point, in a port sample or not
 
   function automatic void sample_in(int v);
     real         x, error;
@@ -239,6 +243,7 @@ module tb_top_trx
       when  = $time - SAMPLE_PS;
       value = bus_at(when, stable);
       if (value !== 13'h0) busy_at[longint'($floor(slot_of(real'(when)) + 0.5))] = 1'b1;
+      if (value[11:0] !== 12'h0) data_at[longint'($floor(slot_of(real'(when)) + 0.5))] = 1'b1;
       if (!stable) begin
         longint near_slot;
 
@@ -269,7 +274,8 @@ module tb_top_trx
     string  wanted [5];
 
     if (pin_spans[PORT].size() == 0) return;
-    wanted = '{"the model's pin samples in place", "zero port samples", "an idle bus", "zero samples or none", ""};
+    wanted = '{"the model's pin samples in place", "zero port samples with every data word low", "an idle bus",
+               "every data word low", ""};
     lo = pin_spans[PORT][0].first;
     hi = pin_spans[PORT][0].stop;
     foreach (pin_spans[PORT][n]) begin
@@ -286,9 +292,9 @@ module tb_top_trx
       case (kind)
         PIN_MODEL: bad = !got_at[0].exists(s) || got_at[0][s] !== pins_at(PORT, s - shift)
                          || place_error[s] > LEAD_LIMIT || place_error[s] < -LEAD_LIMIT;
-        PIN_ZERO:  bad = !got_at[0].exists(s) || got_at[0][s] !== '0;
+        PIN_ZERO:  bad = !got_at[0].exists(s) || got_at[0][s] !== '0 || data_at.exists(s);
         PIN_IDLE:  bad = got_at[0].exists(s) || busy_at.exists(s);
-        PIN_QUIET: bad = got_at[0].exists(s) && got_at[0][s] !== '0;
+        PIN_QUIET: bad = (got_at[0].exists(s) && got_at[0][s] !== '0) || data_at.exists(s);
         default:   bad = 1'b0;
       endcase
       if (bad) begin
@@ -310,8 +316,10 @@ module tb_top_trx
                        iq_text(pins_at(PORT, first[k] - shift_of(first[k]))[23:0])));
       else
         fail($sformatf("TX %s: %0d slots differ from %s, the first is slot %0d (%s)", NAME, count[k], wanted[k],
-                       first[k], got_at[0].exists(first[k]) ? $sformatf("port sample %s %s",
-                       iq_text(got_at[0][first[k]][47:24]), iq_text(got_at[0][first[k]][23:0])) :
+                       first[k], got_at[0].exists(first[k]) ? $sformatf("port sample %s %s%s",
+                       iq_text(got_at[0][first[k]][47:24]), iq_text(got_at[0][first[k]][23:0]),
+                       data_at.exists(first[k]) ? ", a data word not low" : "") :
+                       data_at.exists(first[k]) ? "a data word not low outside a port sample" :
                        busy_at.exists(first[k]) ? "bus active" : "no port sample"));
     end
   endfunction

@@ -2,6 +2,7 @@
 
 ## Unreleased
 
+- The top bench's transmit pin scoreboard checks every data word at the transceiver's sampling points against the reset rules, not only complete port samples, and two tests hold and release both sample ports four times while the downlink streams: `reset_trx_release_phase` (pins, uplink headers, and a release on each kind of DATA_CLK cycle) and `reset_trx_hold_uplink` (the same with the uplink samples checked, a listed miss).
 - An uplink frame that the framer closes without sending (ended short by an RX_DELAY load, cut by a full payload FIFO, or closed while the header FIFO is full) no longer leaves payload words ahead of the next frame. The payload FIFO holds a frame's words back from the transmit MAC until the framer writes the frame's header entry with send set and commits them, and the framer takes back the words of every other frame at its boundary (`rrh_async_fifo` parameter `COMMIT`). Before, a load that ended the frame in progress short, or a burst of loads that filled the four-entry header FIFO, stopped the uplink of both ports until an eth_tx reset. The header time is taken with the RX_DELAY that placed the boundary, so a frame opened on a load that lands on its start carries the old R's time. New top-level tests `rx_delay_load_streaming`, `rx_delay_load_timed` and `rx_delay_load_burst`.
 - The receive AGC measures, decides and switches on the uplink frames, the outputs stamped 240k to 240k + 239 for the RX_DELAY in force, instead of on the grid frames 32 + R stamps ahead of them, so the gain code in an uplink header holds for all 240 samples. The framers take RX_DELAY three even samples later than the AGC, and a load that moves the boundary keeps the AGC index across it.
 - The time base's header status (locked, holdover and the two `STREAM` enables) and the tick's epoch and seed flags cross to dsp in one register that is loaded with each tick toggle and read once dsp has seen the toggle (`rrh_hold_sync`), so locked and holdover always change together in the uplink headers. A change of `STREAM` or of the loop's mode now reaches the framers at the next tick, up to 3.125 µs later, and the top-level scenarios send their `STREAM` write at stamp 10370, so their first uplink frame is 10560.

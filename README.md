@@ -110,8 +110,9 @@ Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it are listed un
 
 ### Met
 
-- Every testbench passes in CI with no listed miss: the unit testbenches, among them tb/snapshot against the SDRAM model and the reduced-tag and short-second builds of the top bench (tb/top_tag, tb/top_time), and all 46 tests of the top bench (tests/known_misses.tsv lists nothing).
+- Every testbench passes in CI but for one listed miss: the unit testbenches, among them tb/snapshot against the SDRAM model and the reduced-tag and short-second builds of the top bench (tb/top_tag, tb/top_time), and 47 of the 48 tests of the top bench. tests/known_misses.tsv lists `reset_trx_hold_uplink` (see the known issues).
 - The top-level test `stream_all_channels` passes: all four channels in both directions, every uplink byte and every transmit pin sample bit for bit against the model, with stamp-to-pin latency measured by the testbench. Every domain reset alone passes in mid-traffic with a transfer in the first cycle after the release, as do the clock stops, the slot and slip tests, the control replay and bridge tests, the serial masters and MDIO against device models at the pins, the time base's lock, holdover and re-acquisition, and the snapshot tests.
+- The transmit pin scoreboard checks every data word the transceiver samples, inside a port sample or not, so where the reset rules expect zero port samples or none, one data word that is not low fails the test. `reset_trx_release_phase` holds and releases both sample ports four times while the downlink streams and fails unless each kind of DATA_CLK cycle, first channel and second channel, ends at least one reset taken while the port's second channel was playing. In the committed bench port A's resets end on first-channel cycles (holds 1, 3 and 4) and port B's on second-channel cycles (holds 1 and 2), and the cycle check fails on a copy of the bench that counts port A's holds only. On a copy whose sample port leaves the second-channel launch word out of the trx reset, that word leaves on TX_D after a release on a second-channel cycle, and `reset_trx_release_phase`, `reset_trx_a_alone` and `reset_trx_b_alone` fail.
 - The AGC's gain code holds for all 240 samples of every uplink frame: `agc_frame_gain` and `agc_frame_gain_delay` compare the head and tail power of each frame while the gain climbs, at RX_DELAY 0 and 37, and the receive chain bench checks the code of every output across RX_DELAY loads at both folds. `lead_negative_read` reads a negative LEAD with bits 31:8 clear. `reset_eth_tx_response`, `reset_eth_rx0_response` and `phy_reset_after_response` show that a reset write's response leaves eth0 whole before the reset, and tb/top_time measures the whole PHY pulse at the pin with a shortened length. Each of these tests failed on the design before its fix.
 - The uplink keeps one frame per port in every frame period across RX_DELAY loads: `rx_delay_load_streaming` (boundary loads from 0, 198, 200, 438, 286, 46, 271, 10, 102, 50 and 173, two of them cuts by 240) and `rx_delay_load_timed` (timed loads at LOAD_TIME 41, 42 and 43 + R modulo 240) check with both ports streaming that every frame the stamp rule leaves is sent, with a time that is a multiple of 240 and the same on both ports, and holds the samples that crossed at its stamps. Both fail on e7331b3, the design before the fix, where a runt or a frame with a bad FCS leaves both ports and then the uplink stops after the load from 198 to 200 (from 200 to 300 in the timed test), and both fail when the header time takes the R of the strobe after the boundary, as it did before the fix. `rx_delay_load_burst` and `rx_delay_load_burst_seven` land five and seven timed loads about 37 stamps apart in one request, each ending the frame in progress short, so that more frames close within one transmit MAC busy period than the four-entry header FIFO holds. They check that every load lands before the next RX_DELAY write, that only the short frames are dropped (UL_DROPPED exactly 5 or 7), and that each port then sends one frame in each of 14 frame periods with consecutive times and the samples of its stamps. Both fail on 2674a8b, the design before the payload FIFO commit, where each port sends a runt and then no uplink frame while UL_FRAMES and UL_DROPPED climb together, and pass since 067b54a. The async FIFO bench checks the commit mode at four sizes and seven clock ratios against a scoreboard (a 720-word commit at 92.16 MHz is readable at 125 MHz after 7.85 µs).
 - The snapshot engine captures all four channels while streaming and reads them out over port 0 bit for bit against the model (`snapshot_stream`), keeps its period timing across a DATA_CLK stop (`snapshot_clock_stop`) and recovers from an sdram reset in a capture and in a read-out (`snapshot_sdram_reset`). The SDRAM model checks every command and timing figure and catches the planted tRP fault F013. The controller keeps 87.4 % of cycles as data cycles with capture and read-out saturating in tb/snapshot, and 92.7 to 98.6 % in the controller bench of the specification, against 70 %.
@@ -159,6 +160,8 @@ Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it are listed un
 - Synthesis maps LUTs without ABC's &mfs, because &mfs aborts on an assertion for some netlists of this design. read_slang cannot take primitive parameters from a black box, so synthesis reads the ECP5 cell library of the installed Yosys as a `-v` file, with the DP16KD declaration cut from its simulation library at build time.
 - The run record of `make pnr` runs the crossing check on the committed seed only, so when that seed does not route the routed seeds are checked by hand (as in runs/2026-12-23-grade8-commit). The check counted 160 crossing cells in runs/2026-12-22-grade8-faults and 159 in the two runs since, and which cell is missing was not traced. `make pnr` runs four seeds at a time, and stopping a seed's nextpnr lets make start the next seed, so in runs/2026-12-23-grade8-commit the stopped seeds' exit codes were written by hand and seed 10 was routed twice (same result). `make results` reruns the model figures, the vectors, every out-of-context unit and the full-size run; the rate run, coverage, resources, the Icarus run and the netlist test are targets of their own.
 - CI takes about 26 to 29 minutes on a clean clone with an empty HOME, above the twenty-minute aim: the dry run of commit e3cd7a4 on a 15-core machine took 1,753 s of steps (the top bench 640 s, the unit testbenches 411 s and the planted faults 662 s of them) beside one place-and-route job, and that of 0ee4ddc 1,535 s on an idle machine. The planted fault F013 alone builds the snapshot bench (4 to 8 minutes), and the two PHY reset tests wait out the 13 ms power-up hold (about four minutes each).
+- `reset_trx_hold_uplink` fails and is a listed miss. It makes the four holds of `reset_trx_release_phase` and also holds the uplink samples to the reset rules. After the fourth hold (231 slots on both ports) port 1's uplink frames 16560 and 16800, the second and third valid frames from the restart, differ from the steady frame by a few LSB in 107 and 57 of their 240 stamps, while port 0's frames and those after the other three holds match. A diagnostic listing outside the committed bench showed 162 stamps in the restart frame and 41 in frame 17040, so the difference falls frame by frame. The Interface document expects a transient only in the first frame after a restart. The DC removal integrator and the IQ estimator keep their state through a hold while the stimulus resumes elsewhere in its period, which may account for it; the cause was not traced, and whether the design or the bench's steady-frame rule is wrong is open.
+- `reset_trx_release_phase` does not steer the release within the port sample: the holds land where the control path's timing puts them, and the test fails if a change of the bench leaves one kind of DATA_CLK cycle without a counted release. The scoreboard charges a data word to the slot nearest its sampling point, so a word at a span's edge can be charged to the slot next to it.
 - Testbench gaps: tb_sample_port never reads a late entry; tb_fh_port accepts any cut frame inside its dsp reset window; the committed vectors exercise the AGC decision over 8 frames only; tb_snapshot checks `readout_last` on neither a stopped nor an aborted read-out. RTL faults are drawn from every line of a file that a testbench lists, without coverage.
 - AGC framing: the AGC and the framers use the same RX_DELAY for every output only because the framers take it three even samples later, which is shown by cycle counting and by the receive chain bench's loads. The top-level tests that load RX_DELAY while streaming run with a manual gain, so they check the framers and not the AGC's framing. With RX_DELAY of 198 modulo 240 and a grid that starts on a frame flag, the very first AGC frame start can be missed. The top-level AGC tests use channel 0 of port 0 with the reset step-up only, do not catch a gain change within the first eight samples of a frame or a header code off by a constant, and the top bench's own streams have equal power in every 240-sample window, so its vectors cannot tell the AGC's framing.
 - RX_DELAY load tests: the reference samples are the design's own frames at RX_DELAY 0, so an alignment error common to all of them is caught only by `stream_all_channels` against the model, and a sample error of a multiple of 720 stamps does not show in the data. The expected frames follow the specification's point at which the AGC takes R (grid sample 2m + 18). No test raises R by 240 or more, because the bench's scoreboard rejects the repeated frame time that this gives. The burst tests time their request from this image's control unit (execution 53.75 stamps after the request's last byte plus 3.08 stamps per entry), so a change of the control unit's pace makes them fail until they are timed again; they cover one shape of burst (R rising by less than 240 in all, every frame in the burst ending short, loads only about 37 stamps apart because of the request's pace), move one port 0 downlink frame out of the request's way, show only through the drop count that the intermediate loads were in time, and allow one frame either way in UL_FRAMES.
