@@ -160,7 +160,7 @@ Release 1.0 is commit 270d1f3 (CHANGELOG.md). The commits after it are listed un
 - Synthesis maps LUTs without ABC's &mfs, because &mfs aborts on an assertion for some netlists of this design. read_slang cannot take primitive parameters from a black box, so synthesis reads the ECP5 cell library of the installed Yosys as a `-v` file, with the DP16KD declaration cut from its simulation library at build time.
 - The run record of `make pnr` runs the crossing check on the committed seed only, so when that seed does not route the routed seeds are checked by hand (as in runs/2026-12-23-grade8-commit). The check counted 160 crossing cells in runs/2026-12-22-grade8-faults and 159 in the two runs since, and which cell is missing was not traced. `make pnr` runs four seeds at a time, and stopping a seed's nextpnr lets make start the next seed, so in runs/2026-12-23-grade8-commit the stopped seeds' exit codes were written by hand and seed 10 was routed twice (same result). `make results` reruns the model figures, the vectors, every out-of-context unit and the full-size run; the rate run, coverage, resources, the Icarus run and the netlist test are targets of their own.
 - CI takes about 26 to 29 minutes on a clean clone with an empty HOME, above the twenty-minute aim: the dry run of commit e3cd7a4 on a 15-core machine took 1,753 s of steps (the top bench 640 s, the unit testbenches 411 s and the planted faults 662 s of them) beside one place-and-route job, and that of 0ee4ddc 1,535 s on an idle machine. The planted fault F013 alone builds the snapshot bench (4 to 8 minutes), and the two PHY reset tests wait out the 13 ms power-up hold (about four minutes each).
-- `reset_trx_hold_uplink` fails and is a listed miss. It makes the four holds of `reset_trx_release_phase` and also holds the uplink samples to the reset rules. After the fourth hold (231 slots on both ports) port 1's uplink frames 16560 and 16800, the second and third valid frames from the restart, differ from the steady frame by a few LSB in 107 and 57 of their 240 stamps, while port 0's frames and those after the other three holds match. A diagnostic listing outside the committed bench showed 162 stamps in the restart frame and 41 in frame 17040, so the difference falls frame by frame. The Interface document expects a transient only in the first frame after a restart. The DC removal integrator and the IQ estimator keep their state through a hold while the stimulus resumes elsewhere in its period, which may account for it; the cause was not traced, and whether the design or the bench's steady-frame rule is wrong is open.
+- `reset_trx_hold_uplink` fails and is a listed miss. It makes the four holds of `reset_trx_release_phase` and also holds the uplink samples to the reset rules. After the fourth hold (231 slots on both ports) port 1's uplink frames 16560 and 16800, the second and third valid frames from the restart, differ from the steady frame by a few LSB, while port 0's frames and those after the other three holds match. A diagnostic listing of the samples, made outside the committed bench on the RTL of 4320e76, counted 162, 107, 57 and 41 differing stamps of 240 in port 1's frames 16320 (the restart frame) to 17040, so the difference falls frame by frame. The Interface document expects a transient only in the first frame after a restart. The DC removal integrator and the IQ estimator keep their state through a hold while the stimulus resumes elsewhere in its period, which may account for it; the cause was not traced, and whether the design or the bench's steady-frame rule is wrong is open.
 - `reset_trx_release_phase` does not steer the release within the port sample: the holds land where the control path's timing puts them, and the test fails if a change of the bench leaves one kind of DATA_CLK cycle without a counted release. The scoreboard charges a data word to the slot nearest its sampling point, so a word at a span's edge can be charged to the slot next to it.
 - Testbench gaps: tb_sample_port never reads a late entry; tb_fh_port accepts any cut frame inside its dsp reset window; the committed vectors exercise the AGC decision over 8 frames only; tb_snapshot checks `readout_last` on neither a stopped nor an aborted read-out. RTL faults are drawn from every line of a file that a testbench lists, without coverage.
 - AGC framing: the AGC and the framers use the same RX_DELAY for every output only because the framers take it three even samples later, which is shown by cycle counting and by the receive chain bench's loads. The top-level tests that load RX_DELAY while streaming run with a manual gain, so they check the framers and not the AGC's framing. With RX_DELAY of 198 modulo 240 and a grid that starts on a frame flag, the very first AGC frame start can be missed. The top-level AGC tests use channel 0 of port 0 with the reset step-up only, do not catch a gain change within the first eight samples of a frame or a header code off by a constant, and the top bench's own streams have equal power in every 240-sample window, so its vectors cannot tell the AGC's framing.
