@@ -114,7 +114,8 @@ delay lines at reset.
 Lost samples
 ~~~~~~~~~~~~
 
-The sample port marks every sample that it sends while its clock is lost
+The sample port marks every sample that it sends while it is not running, that
+is while its clock is lost, while it is held in reset and until it restarts
 (those samples are zero). The mark travels with the sample through the chain.
 A decimator output is marked when either of its two newest inputs (2m - 1 and
 2m) was. A marked sample is processed like any other, but it stops the DC
